@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan of Variolite-CTE was reviewed against the requirements before design work, by working concrete cases
-through it. A second review of the plan later added DR-14 to DR-17. Each finding below held for the plan as first
-written, and the block is built with the fix. The last column names the testbench run (``+test=NAME`` of the
-top-level testbench), the project's own test, or the flow run that covers it.
+through it. A second review of the plan later added DR-14 to DR-17, and the first global route added DR-18. Each
+finding below held for the plan as first written, and the block is built with the fix. The last column names the
+testbench run (``+test=NAME`` of the top-level testbench), the project's own test, or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,8 @@ top-level testbench), the project's own test, or the flow run that covers it.
        ``ll_rx`` in mission mode.
      - A run tag in the header that ``rst_n`` does not clear. Flits of another tag are dropped, and the receive
        side stays closed for the drain time.
-     - bench ``resets``: minimum-length ``rst_n`` with a full window in flight and a restart at once
+     - bench ``resets``: minimum-length ``rst_n`` with a full window in flight and a restart at once, and a core
+       reset in each of the last cycles of a run that ends with a loss
    * - DR-5
      - high
      - A mode write mid-flit cuts flits on ``phy_tx`` and splits a received flit between ``ll_rx`` and the checker.
@@ -59,6 +60,14 @@ top-level testbench), the project's own test, or the flow run that covers it.
      - Band heights of 94, 86 and 84 um, the tables as a 2 x 2 block, facing pairs and 15 um channels (22 um with an
        apron below it for the tables' channel).
      - flow stage ``macro_place`` and the CI placement check
+   * - DR-18
+     - high
+     - With the tables' four pin edges on one 22 um channel between the block's columns, 2,084 pins leave through one
+       mouth, and the first global route of the placed block overflows by 55,000 units, 37,000 of them in that
+       channel and below it.
+     - The table columns stand back to back and face outwards, into a channel on the west edge and one shared with
+       the log macros. The history pairs stand back to back to make room.
+     - global-route overflow of the placed block (runs); CI placement check (pin edges on channels)
    * - DR-8
      - high
      - An insertion delay of 350 ps cannot be met with three gates in series and an RVT tree.

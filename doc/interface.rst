@@ -393,7 +393,8 @@ Reset       Min. low   What the block does
 =========== ========== ===================================================================================
 ``rst_n``   40 ns      Within four core cycles of ``rst_n`` falling, ``phy_tx_valid``, ``ll_rx_valid``,
                        ``ll_tx_ready`` and ``evt_valid`` are low. They change only on core clock edges. A flit
-                       in progress on a port is cut. The core clock then stops. After ``rst_n`` rises, the clock
+                       in progress on a port is cut. A loss record that is due may be lost, but one that still
+                       comes out is whole and names R + 1 of the run. The core clock then stops. After ``rst_n`` rises, the clock
                        that ``phy_rate_sel`` names starts within 12 of its cycles and the core leaves reset 16
                        core cycles later, in mission mode with the receive side closed for ``DRAIN`` cycles.
 ``presetn`` 40 ns      The APB outputs are low from the second ``pclk`` edge after ``presetn`` falls until the

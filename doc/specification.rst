@@ -246,8 +246,8 @@ north.
 ====== ======= ======================================================================================
 Band   Height  Contents, west to east
 ====== ======= ======================================================================================
-north  94 um   tables as a 2 x 2 block over the generators, the two log macros stacked, four history
-               macros in two facing pairs
+north  94 um   tables as a 2 x 2 block over the generators, its columns back to back, the two log
+               macros stacked, four history macros in two facing pairs
 centre 86 um   transmit datapath in the upper half and receive in the lower half, port registers at
                both edges
 south  84 um   four capture macros in two facing pairs beside the checker, four history macros in two
@@ -256,7 +256,10 @@ south  84 um   four capture macros in two facing pairs beside the checker, four 
 
 Macros are flush with the north and south edges. The fakeram pins are all on one edge, so in a facing pair the west
 macro is mirrored and both pin edges share one channel of at least 15 um, with a soft blockage that keeps general
-logic out. The history is split over and under the east half of the centre band, next to the builder and the checker
+logic out. The tables are the exception. Each has 521 pins on its 46.8 um edge, so the block's two columns stand
+back to back and face outwards: the west column into a 19 um channel on the core's west edge, and the east column
+into a 21.5 um channel that it shares with the log macros. A blocked apron 13 um deep lies below the mouth of each.
+The facing pairs of the history stand back to back too, which leaves room for the second table channel. The history is split over and under the east half of the centre band, next to the builder and the checker
 that use it every cycle. The CRC trees are kept apart from each other and from the macro channels. Macros block M1 to
 M4 only, so nets may cross over them on M5 to M7.
 
@@ -316,7 +319,8 @@ the drain counter, the APB registers other than the counters, and the resets. Th
 model-checked in Murphi. Sign-off is the ``signoff`` command with the project's
 configuration. The project's own short scripts cover what that command does not measure: the rate-switch pulse check,
 the scan shift flush, the four-state reset simulation, clock skew and insertion, the SLVT share, utilization, pin
-sides and macro orientation.
+sides and macro orientation. The event counters saturate only after about 2^32 events, which no testbench run
+reaches, so their saturation is not simulated.
 
 The block is flat, with no hardened block or black box inside it, so it is a single sign-off level and its flat
 timing is that level's own timing.

@@ -122,8 +122,16 @@ proc clusters {sinks size span} {
     [clusters [lrange $sorted $cut end] $size $span]]
 }
 
+# The builder drops one of two sinks at the same point without a message, so
+# a leaf that lands on another moves along by a site.
 proc place_at {inst x y} {
-  $inst setLocation [expr {$x - $x % [dbu 0.054]}] [expr {$y - $y % [dbu 0.27]}]
+  set x [expr {$x - $x % [dbu 0.054]}]
+  set y [expr {$y - $y % [dbu 0.27]}]
+  while {[info exists ::leaf_taken($x,$y)]} {
+    incr x [dbu 0.054]
+  }
+  set ::leaf_taken($x,$y) 1
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
@@ -246,9 +254,15 @@ set_max_fanout 1000000 [current_design]
 # Buffers between a pin and the root OR
 proc depth {iterm} {
   set count 0
+  if {[$iterm getNet] == "NULL"} {
+    utl::error FLW 57 "the tree builder left [pin_name $iterm] unconnected"
+  }
   while {[set driver [driver_of [$iterm getNet]]] != {} && [$driver getName] != "u_clk_switch/u_root_or"} {
     incr count
     set iterm [$driver findITerm A]
+    if {$iterm == "NULL"} {
+      utl::error FLW 56 "[$driver getName] ([[$driver getMaster] getName]) is not a buffer, above a leaf of the tree"
+    }
   }
   return $count
 }

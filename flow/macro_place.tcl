@@ -13,8 +13,8 @@ set height [um [$core yMax]]
 set x_grid 0.054
 set y_grid 2.16
 set channel 15.0
-set table_channel 22.0
-set log_channel 10.0
+set west_table_channel 19.0
+set east_table_channel 21.5
 set halo 2.0
 set pair_gap [expr {2 * $halo}]
 
@@ -100,44 +100,54 @@ proc facing_pair {west east x y {gap {}}} {
   return [expr {$east_x + [macro_width $east]}]
 }
 
-# north band, east end: history in two facing pairs flush with the east edge
+# north band, east end: history in two facing pairs flush with the east edge,
+# the pairs back to back
 set history_north_y [snap_down [expr {$height - $ram_height}] $y_grid]
 set pair_width [expr {2 * $ram_width + $channel}]
-set history_x2 [snap_down [expr {$width - $ram_width - $channel - $ram_width}] $x_grid]
+set history_x2 [snap_down [expr {$width - $pair_width}] $x_grid]
 while {$history_x2 + $pair_width > $width + 1e-6} {
   set history_x2 [expr {$history_x2 - $x_grid}]
 }
-set history_x1 [snap_down [expr {$history_x2 - $pair_gap - $pair_width}] $x_grid]
+set history_x1 [snap_down [expr {$history_x2 - $pair_width}] $x_grid]
+while {$history_x1 + $pair_width > $history_x2 + 1e-6} {
+  set history_x1 [expr {$history_x1 - $x_grid}]
+}
 facing_pair [lindex $history 0] [lindex $history 1] $history_x1 $history_north_y
 facing_pair [lindex $history 2] [lindex $history 3] $history_x2 $history_north_y
 
-# north band, west end: tables as two facing rows over the generators, the
+# north band, west end: the tables as a 2 x 2 block over the generators, the
 # pattern tables nearer the centre band, then the two log macros stacked.
-# The tables' 2 x 2 block gets a channel down its middle (88.5 um wide, not
-# 66.5), since a block without one would leave the pins of its east column
-# against the west column. The log macros need a pin channel of their own.
-# The tables' channel carries about 2,100 pins, more than a 15 um channel has
-# vertical tracks on M3, M5 and M7, so it is 22 um wide.
+# The two columns stand back to back with their pins facing outwards, into a
+# channel on the core's west edge and one shared with the log macros. With
+# all four tables on one channel between the columns, its 2,084 pins overflowed
+# the global route there (37,000 of 55,000 units).
 set table_top_y [snap_down [expr {$height - $table_height}] $y_grid]
 set table_bottom_y [snap_down [expr {$table_top_y - $table_height}] $y_grid]
-facing_pair [lindex $flip_tables 0] [lindex $flip_tables 1] 0.0 $table_top_y $table_channel
-set tables_east [facing_pair [lindex $pattern_tables 0] [lindex $pattern_tables 1] 0.0 $table_bottom_y $table_channel]
-channel_blockage $table_width [expr {$table_bottom_y + $table_height}] [expr {$tables_east - $table_width}] $table_top_y
+set table_x [snap_up $west_table_channel $x_grid]
+set table_east_x [snap_up [expr {$table_x + $table_width}] $x_grid]
+set tables_east [expr {$table_east_x + $table_width}]
+place [lindex $flip_tables 0] $table_x $table_top_y R0
+place [lindex $pattern_tables 0] $table_x $table_bottom_y R0
+place [lindex $flip_tables 1] $table_east_x $table_top_y MY
+place [lindex $pattern_tables 1] $table_east_x $table_bottom_y MY
+channel_blockage 0.0 $table_bottom_y $table_x [expr {$table_top_y + $table_height}]
 
-# An apron below the tables' channel keeps logic away from its mouth, where
-# the table pins turn into the centre band. Without it the global route
-# overflowed there (590 of 923 edges), across the mouth and just below it.
-set apron 12.96
-channel_blockage [expr {$table_width - 6.0}] [expr {$table_bottom_y - $apron}] \
-  [expr {$tables_east - $table_width + 6.0}] $table_bottom_y
-
-set log_x [snap_up [expr {$tables_east + $log_channel}] $x_grid]
+set log_x [snap_up [expr {$tables_east + $east_table_channel}] $x_grid]
 set log_top_y [snap_down [expr {$height - $log_height}] $y_grid]
 set log_bottom_y [snap_down [expr {$log_top_y - $log_height}] $y_grid]
 place [lindex $log 0] $log_x $log_top_y R0
 place [lindex $log 1] $log_x $log_bottom_y R0
-channel_blockage $tables_east $log_bottom_y $log_x [expr {$log_top_y + $log_height}]
+channel_blockage $tables_east [expr {min($table_bottom_y, $log_bottom_y)}] $log_x \
+  [expr {max($table_top_y + $table_height, $log_top_y + $log_height)}]
 set log_east [expr {$log_x + [macro_width [lindex $log 0]]}]
+
+# An apron below each of the tables' channels keeps logic away from its
+# mouth, where the table pins turn into the centre band. Without it the global
+# route overflowed there (590 of 923 edges), across the mouth and just below it.
+set apron 12.96
+channel_blockage 0.0 [expr {$table_bottom_y - $apron}] [expr {$table_x + 6.0}] $table_bottom_y
+channel_blockage [expr {$tables_east - 6.0}] [expr {$table_bottom_y - $apron}] \
+  [expr {$log_x + 6.0}] $table_bottom_y
 
 if {$log_east + 2 * $halo > $history_x1} {
   utl::error FLW 11 [format "north band needs %.2f um more width" [expr {$log_east + 2 * $halo - $history_x1}]]

@@ -365,7 +365,7 @@ module cte_tb;
     for (int i = 0; i < sb.records.size(); i++)
       sb.records[i].optional = 1;
     sb.requests.delete();
-    sb.active = 0;
+    sb.cut();
     sb.start_fuzz = 0;
     asm_beats = 0;
     may_check_until = cyc;

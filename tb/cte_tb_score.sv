@@ -40,6 +40,9 @@ package cte_tb_score_pkg;
     bit request_out;
     bit loss_expected;
     bit ended_loss;
+    bit loss_cut;
+    logic [7:0] loss_cut_seq;
+    int loss_cut_records;
     longint start_cycle;
     longint end_cycle;
     cte_tb_gen gen [8];
@@ -133,6 +136,9 @@ package cte_tb_score_pkg;
       request_out = 0;
       loss_expected = 0;
       ended_loss = 0;
+      loss_cut = 0;
+      loss_cut_seq = 0;
+      loss_cut_records = 0;
       start_cycle = 0;
       end_cycle = -1;
       last_test_sof = -1000;
@@ -231,8 +237,16 @@ package cte_tb_score_pkg;
       end
       flip_once_pending = 0;
       active = 0;
+      loss_cut = 0;
       sent = 0;
       retired = 0;
+    endfunction
+
+    // rst_n fell: the run is over, but a loss record already on its way may still come out
+    function void cut();
+      loss_cut = active && loss_expected;
+      loss_cut_seq = 8'(retire + 1);
+      active = 0;
     endfunction
 
     function int outstanding();
@@ -253,6 +267,7 @@ package cte_tb_score_pkg;
       request_out = 0;
       loss_expected = (retry == 0);
       ended_loss = 0;
+      loss_cut = 0;
       start_cycle = cycle;
       for (int g = 0; g < 8; g++)
         gen[g].load(gen_mode[g], gen_seed[g]);
@@ -575,6 +590,19 @@ package cte_tb_score_pkg;
       int latency;
       int index;
       records_seen++;
+      // a loss record during rst_n still names R + 1 of the run
+      if (kind == K_LOSS && !active && loss_cut) begin
+        loss_cut = 0;
+        if (seq != loss_cut_seq || mask != '0 || crc_err)
+          fail($sformatf("loss record in a core reset: seq %0d mask %h crc %0d, expected seq %0d", seq, mask, crc_err,
+                         loss_cut_seq));
+        if (cycle - timer_base < timer - 8 || cycle - timer_base > timer + 40)
+          fail($sformatf("loss record in a core reset %0d cycles after the last timer event, TIMER %0d",
+                         cycle - timer_base, timer));
+        note($sformatf("loss record for %0d in a core reset", seq));
+        loss_cut_records++;
+        return -1;
+      end
       if (kind == K_LOSS) begin
         if (!loss_expected || !active)
           fail($sformatf("loss record for %0d not expected", seq));

@@ -859,6 +859,7 @@
   task automatic test_resets();
     int tries;
     real offset;
+    longint loss_delay [2];
     power_up(1);
     wait_open();
 
@@ -961,6 +962,54 @@
       leave_test();
       wait_open();
     end
+
+    // rst_n swept over the last cycles of a run that ends with a loss. The reset may cut the loss record, but a
+    // record that still comes out must be the run's own (kind 3, sequence R + 1).
+    for (int i = 0; i < 2; i++) begin
+      loss_run_start();
+      wait_done(2000);
+      apb.check_test_counters();
+      loss_delay[i] = sb.end_cycle - sb.test_sofs[5];
+    end
+    note($sformatf("loss record %0d cycles after the last flit started on phy_tx", loss_delay[0]));
+    if (loss_delay[0] != loss_delay[1])
+      fail($sformatf("bench: loss record %0d and then %0d cycles after the last flit", loss_delay[0], loss_delay[1]));
+    for (int k = 3; k >= 0; k--) begin
+      longint target;
+      int records;
+      loss_run_start();
+      // core_reset drops rst_n just after the next edge, so the core takes the reset in cycle (record - k)
+      target = sb.test_sofs[5] + loss_delay[0] - k - 2;
+      if (cyc >= target)
+        fail($sformatf("bench: cycle %0d for rst_n already passed", target));
+      records = sb.loss_cut_records;
+      wait (cyc >= target);
+      core_reset(40.0, 0.3, 0, 0);
+      far.flush();
+      // a reset taken at the end of the record's own cycle cannot take the record back
+      if (k == 0 && sb.loss_cut_records == records)
+        fail("loss record missing although the core took rst_n only after its cycle");
+    end
+  endtask
+
+  // six flits with RETRY 0 and the last one lost on its way back, so the first timer expiry ends the run
+  task automatic loss_run_start();
+    longint deadline;
+    apb.cfg(A_DRAIN, 16);
+    apb.cfg(A_TIMER, 64);
+    apb.cfg(A_RETRY, 0);
+    enter_test();
+    far.flush();
+    far.clear_faults();
+    far.latency = 8;
+    far.replay_latency = 8;
+    far.drop_count[5] = 1;
+    start_run(6);
+    deadline = cyc + 1000;
+    while (sb.test_sofs.size() < 6 && cyc < deadline)
+      @(posedge tb_clk);
+    if (sb.test_sofs.size() < 6)
+      fail("six test flits not sent");
   endtask
 
   // ---------------------------------------------------------------- resets across an APB transfer

@@ -142,52 +142,66 @@ result slvt_share [expr {$counted > 0 && $slvt_share <= [dict get $targets slvt_
 result keepouts [expr {$in_channel == 0 && $in_halo == 0 && [llength $channels] > 0}] \
   "[llength $channels] channel blockages, $in_channel cells in them, $in_halo cells in a macro halo $first"
 
-# macro orientation: every fakeram is R0 or MY, and each MY macro faces an R0
-# macro of its kind across a channel of at least 15 um with a blockage in it
-set unpaired {}
+# macro orientation: every fakeram is R0 or MY, and its pin edge (west for R0,
+# east for MY) opens onto a channel of at least 15 um, clear of other macros
+# and of the core's edge, with a blockage over the macro's height
+set core [$block getCoreArea]
+set channel_width [expr {round([dict get $targets channel] * $dbu)}]
+set unfaced {}
 set mirrored 0
 foreach macro $macros {
   set orient [$macro getOrient]
   set box [$macro getBBox]
-  if {$orient == "R0"} {
+  if {$orient ni {R0 MY}} {
+    lappend unfaced "[$macro getName] is $orient"
     continue
   }
-  if {$orient != "MY"} {
-    lappend unpaired "[$macro getName] is $orient"
-    continue
+  if {$orient == "MY"} {
+    incr mirrored
+    set edge [$box xMax]
+    set gap [expr {[$core xMax] - $edge}]
+  } else {
+    set edge [$box xMin]
+    set gap [expr {$edge - [$core xMin]}]
   }
-  incr mirrored
-  set partner ""
   foreach other $macros {
     set obox [$other getBBox]
-    set gap [um [expr {[$obox xMin] - [$box xMax]}]]
-    if {[$other getOrient] == "R0" && [[$other getMaster] getName] == [[$macro getMaster] getName] \
-        && [$obox yMin] == [$box yMin] && $gap >= [dict get $targets channel] && $gap < 2 * [dict get $targets channel]} {
-      set partner $other
+    if {$other == $macro || [$obox yMin] >= [$box yMax] || [$obox yMax] <= [$box yMin]} {
+      continue
+    }
+    if {$orient == "MY" && [$obox xMin] >= $edge} {
+      set gap [expr {min($gap, [$obox xMin] - $edge)}]
+    }
+    if {$orient == "R0" && [$obox xMax] <= $edge} {
+      set gap [expr {min($gap, $edge - [$obox xMax])}]
     }
   }
-  if {$partner == ""} {
-    lappend unpaired "[$macro getName] faces no R0 macro across a channel"
+  if {$gap < $channel_width} {
+    lappend unfaced [format "%s has %.2f um before its pins" [$macro getName] [um $gap]]
     continue
+  }
+  if {$orient == "MY"} {
+    set reach [list $edge [expr {$edge + $channel_width}]]
+  } else {
+    set reach [list [expr {$edge - $channel_width}] $edge]
   }
   set covered 0
   foreach channel $channels {
     lassign $channel x1 y1 x2 y2
-    if {$x1 <= [$box xMax] && $x2 >= [[$partner getBBox] xMin] && $y1 <= [$box yMin] && $y2 >= [$box yMax]} {
+    if {$x1 <= [lindex $reach 0] && $x2 >= [lindex $reach 1] && $y1 <= [$box yMin] && $y2 >= [$box yMax]} {
       set covered 1
     }
   }
   if {!$covered} {
-    lappend unpaired "no blockage between [$macro getName] and [$partner getName]"
+    lappend unfaced "no blockage before the pins of [$macro getName]"
   }
 }
-result orientation [expr {[llength $unpaired] == 0 && $mirrored == 8}] \
-  "$mirrored mirrored macros in facing pairs (8 planned) [join $unpaired {; }]"
+result orientation [expr {[llength $unfaced] == 0}] \
+  "$mirrored mirrored of [llength $macros], pin edges on channels of [dict get $targets channel] um [join $unfaced {; }]"
 
 # bands: macros flush with the core's south edge, or with its north edge or
 # the macro stacked above them (within the 2.16 um placement grid of the
 # macros), and a centre band free of macros
-set core [$block getCoreArea]
 set band_low [$core yMin]
 set band_high [$core yMax]
 set flush_problems {}
