@@ -48,7 +48,7 @@ early: $(PLACED_ODB)
 # Every result from the sources: the flow to GDS, the full sign-off run and the project's own checks.
 # Each check runs even when one before it fails, and the target fails at the end if any did.
 SIGNOFF_OWN := check-clock-tree check-final test-scan-flush test-gate-xprop test-reset-sweep test-gate-cases \
-	test-rate-switch test-xprop check-clock-tree-cases
+	test-rate-switch test-xprop check-clock-tree-cases test-logger-saturation test-logger-saturation-case
 signoff: finish
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
@@ -62,4 +62,5 @@ signoff: finish
 check-final: $(FINAL_ODB)
 	$(MAKE) --no-print-directory check-placement PLACEMENT_CHECK_ODB=$(FINAL_ODB)
 
-ci: bench test-model test-sram test-crc test-clk-switch test-xprop test-rate-switch place check-placement early
+ci: bench test-model test-sram test-crc test-clk-switch test-xprop test-rate-switch test-logger-saturation \
+	test-logger-saturation-case place check-placement early
