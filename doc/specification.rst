@@ -182,6 +182,11 @@ proof is sign-off's equivalence check, which shows the final netlist with ``scan
 netlist, which has no chains. Without the exception, hold repair after the tree strung about 11,000 buffers on the
 chain links, most of them in chains of buffers. Shift mode times the same links with their hold.
 
+An input may change at the mean clock arrival, so a port register clocked after the mean needs the difference as
+delay on its input. Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67) for that, which the platform's
+list of barred cells would leave out. With plain buffers the tree stage placed about five on every stream input,
+some 4,800 within 20 um of the two stream edges, and the global route overflowed along them.
+
 Resets
 ------
 
@@ -257,8 +262,9 @@ south  84 um   four capture macros in two facing pairs beside the checker, four 
 Macros are flush with the north and south edges. The fakeram pins are all on one edge, so in a facing pair the west
 macro is mirrored and both pin edges share one channel of at least 15 um, with a soft blockage that keeps general
 logic out. The tables are the exception. Each has 521 pins on its 46.8 um edge, so the block's two columns stand
-back to back and face outwards: the west column into a 19 um channel on the core's west edge, and the east column
-into a 21.5 um channel that it shares with the log macros. A blocked apron 13 um deep lies below the mouth of each.
+back to back and face outwards: the pattern tables in the west column, into a 19 um channel on the core's west edge
+above the generators, and the flip-mask tables in the east column, into a 21.5 um channel that they share with the
+log macros, nearer the builder. A blocked apron 13 um deep lies below the mouth of each.
 The facing pairs of the history stand back to back too, which leaves room for the second table channel. The history is split over and under the east half of the centre band, next to the builder and the checker
 that use it every cycle. The CRC trees are kept apart from each other and from the macro channels. Macros block M1 to
 M4 only, so nets may cross over them on M5 to M7.

@@ -490,6 +490,10 @@ puts [format "after the tree: setup WNS %.1f ps at slow, hold WNS %.1f ps at fas
 
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# The platform bars the kit's delay cells (HB*xp67) with its other weak
+# cells. Freed for hold repair, they cut the hold cells at the tree stage from
+# about 4,900 buffers to 1,500, most of them at the stream input ports.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring

@@ -4,10 +4,14 @@ source flow/common.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# A quarter of every layer is kept back, as the platform does. With 0.15 the
-# global route came out clean, but the detailed router started from about
-# 57,000 violations and still had 22,000 after two hours.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# A quarter of M2 to M4 is kept back, as the platform does for every layer.
+# With 0.15 there the global route came out clean, but the detailed router
+# started from about 57,000 violations and still had 22,000 after two hours.
+# M5 to M7 keep 0.15: the last overflow lies on M6 over macros and on the
+# upper layers by the tables' channels, and a route with 0.15 there left 1,558
+# units after five rip-up rounds where 0.25 left 5,158.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 
 # overflow total of a global route, from its congestion table
 proc route_overflow {command} {
@@ -28,10 +32,12 @@ proc route_overflow {command} {
 
 # route
 # Congestion is allowed here so that the stage can report it. It fails below
-# when any overflow is left, before detailed routing is started.
+# when any overflow is left, before detailed routing is started. The last
+# units by the east table channel cleared slowly (160 after 20 rip-up rounds),
+# so the route may take 100 rounds where the default is 50.
 pin_access
 set first_overflow [route_overflow [list global_route -congestion_report_file $report_dir/grt_congestion.rpt \
-  -allow_congestion -verbose]]
+  -congestion_iterations 100 -congestion_report_iter_step 5 -allow_congestion -verbose]]
 
 # timing on the global route
 estimate_parasitics -global_routing
@@ -47,6 +53,8 @@ set pre_hold [sta::worst_slack -corner fast -min]
 # estimate that the tree stage repaired against.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
+# delay cells for hold, as at the tree stage
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement

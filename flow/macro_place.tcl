@@ -115,21 +115,23 @@ while {$history_x1 + $pair_width > $history_x2 + 1e-6} {
 facing_pair [lindex $history 0] [lindex $history 1] $history_x1 $history_north_y
 facing_pair [lindex $history 2] [lindex $history 3] $history_x2 $history_north_y
 
-# north band, west end: the tables as a 2 x 2 block over the generators, the
-# pattern tables nearer the centre band, then the two log macros stacked.
-# The two columns stand back to back with their pins facing outwards, into a
-# channel on the core's west edge and one shared with the log macros. With
-# all four tables on one channel between the columns, its 2,084 pins overflowed
-# the global route there (37,000 of 55,000 units).
+# north band, west end: the tables as a 2 x 2 block over the generators, then
+# the two log macros stacked. The two columns stand back to back with their
+# pins facing outwards, into a channel on the core's west edge and one shared
+# with the log macros. With all four tables on one channel between the
+# columns, its 2,084 pins overflowed the global route there (37,000 of 55,000
+# units). The pattern tables make the west column, over the generators, and
+# the flip-mask tables the east one, nearer the builder, since with one of each
+# in a column their words crossed below the block and left it the last overflow.
 set table_top_y [snap_down [expr {$height - $table_height}] $y_grid]
 set table_bottom_y [snap_down [expr {$table_top_y - $table_height}] $y_grid]
 set table_x [snap_up $west_table_channel $x_grid]
 set table_east_x [snap_up [expr {$table_x + $table_width}] $x_grid]
 set tables_east [expr {$table_east_x + $table_width}]
-place [lindex $flip_tables 0] $table_x $table_top_y R0
-place [lindex $pattern_tables 0] $table_x $table_bottom_y R0
-place [lindex $flip_tables 1] $table_east_x $table_top_y MY
-place [lindex $pattern_tables 1] $table_east_x $table_bottom_y MY
+place [lindex $pattern_tables 0] $table_x $table_top_y R0
+place [lindex $pattern_tables 1] $table_x $table_bottom_y R0
+place [lindex $flip_tables 0] $table_east_x $table_top_y MY
+place [lindex $flip_tables 1] $table_east_x $table_bottom_y MY
 channel_blockage 0.0 $table_bottom_y $table_x [expr {$table_top_y + $table_height}]
 
 set log_x [snap_up [expr {$tables_east + $east_table_channel}] $x_grid]
@@ -164,6 +166,12 @@ facing_pair [lindex $history 6] [lindex $history 7] $history_x2 $bottom
 if {$capture_east + 2 * $halo > $history_x1} {
   utl::error FLW 12 [format "south band needs %.2f um more width" [expr {$capture_east + 2 * $halo - $history_x1}]]
 }
+
+# The gap between the capture and the south history is blocked too. Logic
+# placed there drew the capture banks' read multiplexer, and their 512 read
+# wires then crossed the east capture macro on M6 alone, which left 4,200
+# units of overflow after ten rip-up rounds of the global route.
+channel_blockage $capture_east $bottom $history_x1 [expr {$bottom + $ram_height}]
 
 # Rows end a halo away from every macro, so no cell sits against one.
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -48,6 +48,8 @@ while {$to_core < 10.0 && $to_apb > 40.0 && $delays < 40} {
 puts [format "APB tree delayed by %d buffers: hold APB to core %.1f ps, core to APB %.1f ps" $delays $to_core $to_apb]
 
 # chains and the rest
+# delay cells for hold, as at the tree stage
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring
