@@ -65,8 +65,9 @@ testbench run (``+test=NAME`` of the top-level testbench), the project's own tes
      - With the tables' four pin edges on one 22 um channel between the block's columns, 2,084 pins leave through one
        mouth, and the first global route of the placed block overflows by 55,000 units, 37,000 of them in that
        channel and below it.
-     - The table columns stand back to back and face outwards, into a channel on the west edge and one shared with
-       the log macros. The history pairs stand back to back to make room.
+     - The table columns stand back to back and face outwards, the pattern tables into a channel on the west edge
+       and the flip-mask tables into one shared with the log macros. The history pairs stand back to back to make
+       room.
      - global-route overflow of the placed block (runs); CI placement check (pin edges on channels)
    * - DR-8
      - high

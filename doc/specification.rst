@@ -265,7 +265,9 @@ logic out. The tables are the exception. Each has 521 pins on its 46.8 um edge, 
 back to back and face outwards: the pattern tables in the west column, into a 19 um channel on the core's west edge
 above the generators, and the flip-mask tables in the east column, into a 21.5 um channel that they share with the
 log macros, nearer the builder. A blocked apron 13 um deep lies below the mouth of each.
-The facing pairs of the history stand back to back too, which leaves room for the second table channel. The history is split over and under the east half of the centre band, next to the builder and the checker
+The facing pairs of the history stand back to back too, which leaves room for the second table channel. The gap
+left between the capture and the south history is blocked like a channel, so that the capture banks' read
+multiplexer sits in the centre band above their channels rather than across the east capture macro. The history is split over and under the east half of the centre band, next to the builder and the checker
 that use it every cycle. The CRC trees are kept apart from each other and from the macro channels. Macros block M1 to
 M4 only, so nets may cross over them on M5 to M7.
 

@@ -32,12 +32,11 @@ proc route_overflow {command} {
 
 # route
 # Congestion is allowed here so that the stage can report it. It fails below
-# when any overflow is left, before detailed routing is started. The last
-# units by the east table channel cleared slowly (160 after 20 rip-up rounds),
-# so the route may take 100 rounds where the default is 50.
+# when any overflow is left, before detailed routing is started. A congestion
+# map is kept every five rip-up rounds, since the router's log shows none.
 pin_access
 set first_overflow [route_overflow [list global_route -congestion_report_file $report_dir/grt_congestion.rpt \
-  -congestion_iterations 100 -congestion_report_iter_step 5 -allow_congestion -verbose]]
+  -congestion_report_iter_step 5 -allow_congestion -verbose]]
 
 # timing on the global route
 estimate_parasitics -global_routing

@@ -14,6 +14,8 @@ trial-place   detailed placement -23.3        -45.1        -5.4        1029 (GR)
 ci-place      detailed placement -152.7       -2911.4      -8.5        \-         \-   225.0 x 270.0 um, 58.8%
 place-fix     detailed placement +12.0        0.0          -9.2        \-         \-   225.0 x 270.0 um, 59.2%
 backend-1     in global route    +15.8 (tree) 0.0 (tree)   +0.9 (tree) 73605 (GR) \-   225.0 x 270.0 um, 85,653 cells
+backend-2     in global route    +15.5 (tree) 0.0 (tree)   +2.1 (tree) 157 (GR)   \-   225.0 x 270.0 um, 79,464 cells
+backend-3     in global route    +5.1 (tree)  0.0 (tree)   +2.1 (tree) 118 (GR)   \-   225.0 x 270.0 um, 78,846 cells
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -21,6 +23,9 @@ backend-1     in global route    +15.8 (tree) 0.0 (tree)   +0.9 (tree) 73605 (GR
 table gives the figures after the clock tree's repair, with placement parasitics. The overflow of
 ``trial-place`` is from a trial global route of the placed database, not a flow stage. That of ``backend-1`` is from a
 route of its database without rip-up rounds, since the flow's own global route was stopped before it converged.
+Those of backend-2 and backend-3 are what the flow's route had left after its last rip-up round that was recorded
+(round 30 for both; backend-2 was then stopped). Their timing columns are from the tree stage, with placement
+parasitics.
 
 Records:
 
@@ -32,3 +37,6 @@ Records:
   buffering at placement, the wider table channel, with the layout picture ``placed.png``.
 * First back-end passes (backend-1): the clock tree, shift-mode hold and global route, the hold buffers on the
   chain links, the SRAM clocks on gated branches, and the overflow that stops detailed routing.
+* Global route of the revised floorplan (backend-2, backend-3): the tables facing outwards and grouped by kind, the
+  blocked gap in the south band, delay cells for hold, the upper layers' route adjustment, with the layout picture
+  ``placed.png``.
