@@ -15,7 +15,7 @@ ci-place      detailed placement -152.7       -2911.4      -8.5        \-       
 place-fix     detailed placement +12.0        0.0          -9.2        \-         \-   225.0 x 270.0 um, 59.2%
 backend-1     in global route    +15.8 (tree) 0.0 (tree)   +0.9 (tree) 73605 (GR) \-   225.0 x 270.0 um, 85,653 cells
 backend-2     in global route    +15.5 (tree) 0.0 (tree)   +2.1 (tree) 157 (GR)   \-   225.0 x 270.0 um, 79,464 cells
-backend-3     in global route    +5.1 (tree)  0.0 (tree)   +2.1 (tree) 118 (GR)   \-   225.0 x 270.0 um, 78,846 cells
+backend-3     in global route    +5.1 (tree)  0.0 (tree)   +2.1 (tree) 109 (GR)   \-   225.0 x 270.0 um, 78,846 cells
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -24,7 +24,7 @@ table gives the figures after the clock tree's repair, with placement parasitics
 ``trial-place`` is from a trial global route of the placed database, not a flow stage. That of ``backend-1`` is from a
 route of its database without rip-up rounds, since the flow's own global route was stopped before it converged.
 Those of backend-2 and backend-3 are what the flow's route had left after its last rip-up round that was recorded
-(round 30 for both; backend-2 was then stopped). Their timing columns are from the tree stage, with placement
+(round 30 for backend-2, which was then stopped, and round 50, the last, for backend-3). Their timing columns are from the tree stage, with placement
 parasitics.
 
 Records:

@@ -52,18 +52,20 @@ hold cells, tree and shift stage   4,392 and 2,271   1,631 and 1,190   1,421 and
 cells after the tree, taps         82,422            79,464            78,846
 skew, insertion from lclk_hi       66.2, 388.2 ps    59.3, 346.9 ps    63.8, 354.9 ps
 overflow, first rip-up rounds      not recorded      5,158 after 5     2,331 after 5
-overflow, later rounds             not cleared       157 after 30      118 after 30
+overflow, later rounds             not cleared       157 after 30      109 after 50
 ================================== ================= ================= =================
 
 The clock figures are from ``make check-clock-tree`` on the database after the shift-mode stage, with placement
 parasitics. Insertion in backend-3 misses 350 ps by 4.9 ps, 87.3 ps of it between the pin and the root OR.
 
-**What is left.** Backend-3's route fell to 118 units after 25 rounds and stayed at 118 after 30. Of them, 60 are
-horizontal at a capacity of 7 over macros, and 45 lie at one corner: the foot of the east table channel, where the
-lower flip-mask table's 256 read pins sit in the macro's lowest 12 um and the staging words, ``flip_word`` and the
-transmit pass-through cross below it. Smaller spots lie at the tops of the east capture macro and the first south
-history macro. The flow's route runs on to its 50th round and then stops the stage on any overflow, so detailed
-routing was not started. Turning the table columns upside down (MX and R180), which puts the read pins at the top of
-each table, is the next change to try, with the orientation rule of the placement check widened to allow it.
+**What is left.** Backend-3's route fell to 118 units after 25 rounds, 94 after 45, and ended its 50 rounds at 109.
+In the map after 30 rounds, 60 of the 118 units are horizontal at a capacity of 7 over macros, and 45 lie at one
+corner: the foot of the east table channel, where the lower flip-mask table's 256 read pins sit in the macro's
+lowest 12 um and the staging words, ``flip_word`` and the transmit pass-through cross below it. Smaller spots lie at
+the tops of the east capture macro and the first south history macro, and the map after 50 rounds has the same
+shape. The stage's timing repair on the route had not finished when this record was written, and the stage stops on
+any overflow, so detailed routing was not started. Turning the table columns upside down (MX and R180), which puts
+the read pins at the top of each table, is the next change to try, with the orientation rule of the placement check
+widened to allow it.
 
 Not done in these runs: detailed routing, the GDS and a full sign-off run.

@@ -32,7 +32,7 @@ route had the default 50 rip-up rounds, as the stage has now, where that commit 
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | static IR drop | at most 3% per rail | 2.5% VDD, 2.4% VSS (estimate on a trial database) | power grid section of the specification |
 | rate switch: eight changes, whole pulses, no miscompare | pass | pass | `make test-rate-switch` |
-| global route overflow | none | 118 units after 30 rip-up rounds (2,331 after 5), not cleared | backend-3 |
+| global route overflow | none | 109 units after 50 rip-up rounds (2,331 after 5), not cleared | backend-3 |
 
 Closed: the specification, interface and review table; the Murphi models; the full RTL with `NUM_GEN` set from the
 first synthesis; the testbench (12 runs, all passing, 100% of lines and branches, mutants in CI); a formal proof of
@@ -46,12 +46,12 @@ database after backend-3's tree; its gate-level simulation last passed on the da
 
 Open:
 
-- The global route does not clear. Backend-3's route fell to 118 units of overflow after 25 rip-up rounds and stayed
-  there. Most of it lies at the foot of the east table channel, where the lower flip-mask table's 256 read pins sit
-  in the macro's lowest 12 um and the staging words and `flip_word` cross below it. Turning the table columns upside
-  down, so that the read pins sit at the top of each table, is the next change to try. The floorplan's revision
-  (tables facing outwards and grouped by kind, the south gap blocked) and the delay cells for hold took the route
-  from tens of thousands of units to this.
+- The global route does not clear. Backend-3's route fell to 118 units of overflow after 25 rip-up rounds and ended
+  its 50 rounds at 109. About half lies at the foot of the east table channel, where the lower flip-mask table's 256
+  read pins sit in the macro's lowest 12 um and the staging words and `flip_word` cross below it. Turning the table
+  columns upside down, so that the read pins sit at the top of each table, is the next change to try. The
+  floorplan's revision (tables facing outwards and grouped by kind, the south gap blocked) and the delay cells for
+  hold took the route from tens of thousands of units to this.
 - No detailed route, GDS or full `signoff run` exists, so `signoff/pending` is not written yet, and RTL freeze is
   not declared.
 - Clock insertion: 354.9 ps from `lclk_hi` against 350 ps (skew 63.8 ps passes), 87.3 ps of it from the pin to the
