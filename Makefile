@@ -51,7 +51,7 @@ SIGNOFF_OWN := check-clock-tree check-final test-scan-flush test-gate-xprop test
 	test-rate-switch test-xprop check-clock-tree-cases test-logger-saturation test-logger-saturation-case
 signoff: finish
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$target CLOCK_CHECK_ODB=$(FINAL_ODB) GATE_ODB=$(FINAL_ODB) \
 			|| { echo "FAIL $$target"; status=1; }; \

@@ -67,7 +67,7 @@ testbench run (``+test=NAME`` of the top-level testbench), the project's own tes
        channel and below it.
      - The table columns stand back to back and face outwards, the pattern tables into a channel on the west edge
        and the flip-mask tables into one shared with the log macros. The history pairs stand back to back to make
-       room.
+       room. The lower table of each column is upside down, so that no read pins sit at a channel's mouth.
      - global-route overflow of the placed block (runs); CI placement check (pin edges on channels)
    * - DR-8
      - high

@@ -9,7 +9,7 @@ set height [um [$core yMax]]
 
 # Macro origins sit on the site grid in x and on 2.16 um in y, which is a
 # whole number of rows (0.27) and of M4 tracks (0.048), so every pin on the
-# macros' left edge lies on an M4 track.
+# macros' left edge lies on an M4 track (upside-down tables: see below).
 set x_grid 0.054
 set y_grid 2.16
 set channel 15.0
@@ -124,14 +124,23 @@ facing_pair [lindex $history 2] [lindex $history 3] $history_x2 $history_north_y
 # the flip-mask tables the east one, nearer the builder, since with one of each
 # in a column their words crossed below the block and left it the last overflow.
 set table_top_y [snap_down [expr {$height - $table_height}] $y_grid]
-set table_bottom_y [snap_down [expr {$table_top_y - $table_height}] $y_grid]
+# A macro turned upside down keeps its pins on the M4 tracks only half a grid
+# step (1.08 um) off the 2.16 um grid, since its 46.8 um height is an odd
+# number of half tracks.
+set table_bottom_y [expr {[snap_down [expr {$table_top_y - $table_height - $y_grid / 2}] $y_grid] + $y_grid / 2}]
 set table_x [snap_up $west_table_channel $x_grid]
 set table_east_x [snap_up [expr {$table_x + $table_width}] $x_grid]
 set tables_east [expr {$table_east_x + $table_width}]
+# A table's read pins lie in the lowest 12.3 um of its edge and its clock,
+# enables and address at the top. The lower table of each column is turned
+# upside down (MX, R180), so that its foot, at the channel's mouth, holds only
+# those few control pins. Upright, the lower flip-mask table put 256 read pins
+# in the mouth's corner, which left half of the last global-route overflow
+# there (51 of 109 units after 50 rip-up rounds).
 place [lindex $pattern_tables 0] $table_x $table_top_y R0
-place [lindex $pattern_tables 1] $table_x $table_bottom_y R0
+place [lindex $pattern_tables 1] $table_x $table_bottom_y MX
 place [lindex $flip_tables 0] $table_east_x $table_top_y MY
-place [lindex $flip_tables 1] $table_east_x $table_bottom_y MY
+place [lindex $flip_tables 1] $table_east_x $table_bottom_y R180
 channel_blockage 0.0 $table_bottom_y $table_x [expr {$table_top_y + $table_height}]
 
 set log_x [snap_up [expr {$tables_east + $east_table_channel}] $x_grid]

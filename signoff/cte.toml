@@ -2,10 +2,14 @@
 include = "signoff/cte.limits.toml"
 design = "design.json"
 
+# The flow's folder; another run of the flow is judged with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/orfs/results/asap7/cte/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/orfs/results/asap7/cte/base/1_2_yosys.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # modes, the main one first
 [[mode]]

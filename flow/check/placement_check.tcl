@@ -142,9 +142,10 @@ result slvt_share [expr {$counted > 0 && $slvt_share <= [dict get $targets slvt_
 result keepouts [expr {$in_channel == 0 && $in_halo == 0 && [llength $channels] > 0}] \
   "[llength $channels] channel blockages, $in_channel cells in them, $in_halo cells in a macro halo $first"
 
-# macro orientation: every fakeram is R0 or MY, and its pin edge (west for R0,
-# east for MY) opens onto a channel of at least 15 um, clear of other macros
-# and of the core's edge, with a blockage over the macro's height
+# macro orientation: every fakeram is R0 or MX, with its pin edge west, or MY or
+# R180, with its pin edge east; the pin edge opens onto a channel of at least
+# 15 um, clear of other macros and of the core's edge, with a blockage over the
+# macro's height
 set core [$block getCoreArea]
 set channel_width [expr {round([dict get $targets channel] * $dbu)}]
 set unfaced {}
@@ -152,11 +153,12 @@ set mirrored 0
 foreach macro $macros {
   set orient [$macro getOrient]
   set box [$macro getBBox]
-  if {$orient ni {R0 MY}} {
+  if {$orient ni {R0 MX MY R180}} {
     lappend unfaced "[$macro getName] is $orient"
     continue
   }
-  if {$orient == "MY"} {
+  set east [expr {$orient in {MY R180}}]
+  if {$east} {
     incr mirrored
     set edge [$box xMax]
     set gap [expr {[$core xMax] - $edge}]
@@ -169,10 +171,10 @@ foreach macro $macros {
     if {$other == $macro || [$obox yMin] >= [$box yMax] || [$obox yMax] <= [$box yMin]} {
       continue
     }
-    if {$orient == "MY" && [$obox xMin] >= $edge} {
+    if {$east && [$obox xMin] >= $edge} {
       set gap [expr {min($gap, [$obox xMin] - $edge)}]
     }
-    if {$orient == "R0" && [$obox xMax] <= $edge} {
+    if {!$east && [$obox xMax] <= $edge} {
       set gap [expr {min($gap, $edge - [$obox xMax])}]
     }
   }
@@ -180,7 +182,7 @@ foreach macro $macros {
     lappend unfaced [format "%s has %.2f um before its pins" [$macro getName] [um $gap]]
     continue
   }
-  if {$orient == "MY"} {
+  if {$east} {
     set reach [list $edge [expr {$edge + $channel_width}]]
   } else {
     set reach [list [expr {$edge - $channel_width}] $edge]
@@ -197,7 +199,7 @@ foreach macro $macros {
   }
 }
 result orientation [expr {[llength $unfaced] == 0}] \
-  "$mirrored mirrored of [llength $macros], pin edges on channels of [dict get $targets channel] um [join $unfaced {; }]"
+  "$mirrored with pins east of [llength $macros], pin edges on channels of [dict get $targets channel] um [join $unfaced {; }]"
 
 # bands: macros flush with the core's south edge, or with its north edge or
 # the macro stacked above them (within the 2.16 um placement grid of the
