@@ -267,8 +267,9 @@ above the generators, and the flip-mask tables in the east column, into a 21.5 u
 log macros, nearer the builder. A blocked apron 13 um deep lies below the mouth of each. A table's 256 read pins
 fill the lowest 12 um of its pin edge and its clock, enables and address sit at the top, so the lower table of each
 column is turned upside down (MX in the west column, R180 in the east): the foot of each channel, where the wires
-turn into the centre band, then holds only control pins. An upside-down table stands 1.08 um off the 2.16 um grid
-of the other macros, which keeps its pins on the M4 tracks.
+turn into the centre band, then holds only control pins. Their foot is raised to 172.152 um, the first position
+that keeps the pins on the M4 tracks above a line of the global router's 0.57 um grid, so that the routing cells
+below the tables are whole. Every macro's signal pins lie on the M4 tracks, which the flow checks.
 The facing pairs of the history stand back to back too, which leaves room for the second table channel. The gap
 left between the capture and the south history is blocked like a channel, so that the capture banks' read
 multiplexer sits in the centre band above their channels rather than across the east capture macro. The history is split over and under the east half of the centre band, next to the builder and the checker

@@ -126,7 +126,27 @@ proc check_legal {} {
   }
 }
 
-# Macros placed, inside the die, on the manufacturing, site and row grids, apart
+# Signal pins of a macro whose centre misses the M4 track pattern. The
+# fakerams' pins are M4 bars on their left edge.
+proc macro_pins_off_track {inst} {
+  set grid [$::block findTrackGrid [$::tech findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] != "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $origin) % $pitch} {
+      incr off
+    }
+  }
+  return $off
+}
+
+# Macros placed, inside the die, on the manufacturing and site grids, with their
+# signal pins on the M4 tracks, and apart
 proc check_macros {} {
   set die [$::block getDieArea]
   set grid [$::tech getManufacturingGrid]
@@ -149,8 +169,12 @@ proc check_macros {} {
     if {$x % $grid || $y % $grid} {
       lappend problems "$name is off the manufacturing grid"
     }
-    if {$x % [dbu 0.054] || $y % [dbu 0.27]} {
-      lappend problems "$name is off the site or row grid"
+    if {$x % [dbu 0.054]} {
+      lappend problems "$name is off the site grid"
+    }
+    set off_track [macro_pins_off_track $inst]
+    if {$off_track > 0} {
+      lappend problems "$name has $off_track signal pins off the M4 tracks"
     }
     foreach other $boxes {
       lassign $other other_name x1 y1 x2 y2

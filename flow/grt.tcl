@@ -7,11 +7,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # A quarter of M2 to M4 is kept back, as the platform does for every layer.
 # With 0.15 there the global route came out clean, but the detailed router
 # started from about 57,000 violations and still had 22,000 after two hours.
-# M5 to M7 keep 0.15: the last overflow lies on M6 over macros and on the
-# upper layers by the tables' channels, and a route with 0.15 there left 1,558
-# units after five rip-up rounds where 0.25 left 5,158.
+# M5 to M7 keep 0.10: the last overflow lies on M6 over macros, where no other
+# horizontal layer is free, and by the tables' channels. A route with 0.15
+# there left 1,558 units after five rip-up rounds where 0.25 left 5,158 (run
+# backend-2), and on backend-4e's database 0.10 left 16 after twenty rounds
+# where 0.15 left 86 (run backend-4f).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.25
-set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.10
 
 # overflow total of a global route, from its congestion table
 proc route_overflow {command} {
@@ -33,10 +35,12 @@ proc route_overflow {command} {
 # route
 # Congestion is allowed here so that the stage can report it. It fails below
 # when any overflow is left, before detailed routing is started. A congestion
-# map is kept every five rip-up rounds, since the router's log shows none.
+# map is kept every five rip-up rounds, since the router's log shows none. Up
+# to 100 rounds: the router stops at the first round without overflow, and on
+# backend-4a the overflow still fell between rounds 30 and 50.
 pin_access
 set first_overflow [route_overflow [list global_route -congestion_report_file $report_dir/grt_congestion.rpt \
-  -congestion_report_iter_step 5 -allow_congestion -verbose]]
+  -congestion_report_iter_step 5 -congestion_iterations 100 -allow_congestion -verbose]]
 
 # timing on the global route
 estimate_parasitics -global_routing
@@ -47,21 +51,30 @@ set_propagated_clock [all_clocks]
 set pre_setup [sta::worst_slack -corner slow -max]
 set pre_hold [sta::worst_slack -corner fast -min]
 
-# repair on the global route's parasitics
+# repair on the global route's parasitics, of timing only and only where it
+# misses. Slew, capacitance and fanout were repaired at the tree stage; a pass
+# of repair_design over all 74,873 nets on the global route's parasitics had not
+# finished its first iteration after an hour on run backend-4a.
 # Hold at the fast corner reads about 20 ps worse here than on the placement
 # estimate that the tree stage repaired against.
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-# delay cells for hold, as at the tree stage
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
-global_route -start_incremental
-detailed_placement
-check_legal
-global_connect
-set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $report_dir/grt_congestion_repaired.rpt]]
-estimate_parasitics -global_routing
+set overflow $first_overflow
+if {$pre_setup < 0 || $pre_hold < 0} {
+  if {$pre_setup < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
+  if {[sta::worst_slack -corner fast -min] < 0} {
+    # delay cells for hold, as at the tree stage
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin 5
+  }
+  global_route -start_incremental
+  detailed_placement
+  check_legal
+  global_connect
+  set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $report_dir/grt_congestion_repaired.rpt]]
+  estimate_parasitics -global_routing
+}
 
 set wns [sta::worst_slack -corner slow -max]
 set tns [sta::total_negative_slack -corner slow -max]

@@ -128,6 +128,20 @@ set table_top_y [snap_down [expr {$height - $table_height}] $y_grid]
 # step (1.08 um) off the 2.16 um grid, since its 46.8 um height is an odd
 # number of half tracks.
 set table_bottom_y [expr {[snap_down [expr {$table_top_y - $table_height - $y_grid / 2}] $y_grid] + $y_grid / 2}]
+# The lower tables' foot is raised onto the global router's next gcell line
+# (0.57 um from the die's origin), then onto the M4 tracks. A gcell cut by the
+# foot keeps only the horizontal tracks below the macro, and the one at the
+# east channel's mouth held the last overflow (15 of 43 units after 45 rip-up
+# rounds on run backend-4a, with a capacity of 8 against 23 wires). Raised,
+# the route had 42 units after 30 rounds where it had 56 (run backend-4e), with
+# the wires turning west over the table's lowest row instead.
+set gcell 0.57
+set m4_pitch 0.048
+set table_bottom_y [expr {ceil($table_bottom_y / $gcell - 1e-6) * $gcell}]
+set table_bottom_y [expr {(ceil(($table_bottom_y - $m4_pitch / 2) / $m4_pitch - 1e-6) + 0.5) * $m4_pitch}]
+if {$table_bottom_y + $table_height > $table_top_y} {
+  utl::error FLW 13 "the lower tables overlap the upper ones"
+}
 set table_x [snap_up $west_table_channel $x_grid]
 set table_east_x [snap_up [expr {$table_x + $table_width}] $x_grid]
 set tables_east [expr {$table_east_x + $table_width}]

@@ -1,4 +1,4 @@
-# Bad input for the flow's macro check: one macro moved 10 nm off the row grid
+# Bad input for the flow's macro check: one macro moved up by 10 nm, which takes its pins off the M4 tracks
 source flow/common.tcl
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
