@@ -337,3 +337,7 @@ reaches, so their saturation is not simulated.
 
 The block is flat, with no hardened block or black box inside it, so it is a single sign-off level and its flat
 timing is that level's own timing.
+
+The RTL is frozen at commit 31adf88, the last change to ``rtl/``. A later change to it needs a reason from a report,
+a review finding or a failing test, named in its commit, and every landing reruns the bench, its coverage and the
+mutants.

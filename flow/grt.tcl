@@ -51,30 +51,31 @@ set_propagated_clock [all_clocks]
 set pre_setup [sta::worst_slack -corner slow -max]
 set pre_hold [sta::worst_slack -corner fast -min]
 
-# repair on the global route's parasitics, of timing only and only where it
-# misses. Slew, capacitance and fanout were repaired at the tree stage; a pass
-# of repair_design over all 74,873 nets on the global route's parasitics had not
-# finished its first iteration after an hour on run backend-4a.
-# Hold at the fast corner reads about 20 ps worse here than on the placement
-# estimate that the tree stage repaired against.
-set overflow $first_overflow
-if {$pre_setup < 0 || $pre_hold < 0} {
-  if {$pre_setup < 0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-  }
-  if {[sta::worst_slack -corner fast -min] < 0} {
-    # delay cells for hold, as at the tree stage
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 5
-  }
-  global_route -start_incremental
-  detailed_placement
-  check_legal
-  global_connect
-  set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $report_dir/grt_congestion_repaired.rpt]]
-  estimate_parasitics -global_routing
+# repair on the global route's parasitics
+# Slew on the route's long nets, then setup and hold where they miss. Hold at
+# the fast corner reads worse here than on the placement estimate that the
+# tree stage repaired against: -93.5 ps at an SRAM's write data on run
+# backend-4f. repair_design ran for over an hour without finishing its first
+# pass on backend-4a, whose route had not cleared, and took 13 minutes with
+# the hold repair on backend-4f, whose route had. There a buffer that it put on
+# a long net of the upper pattern table found no site within the legaliser's
+# default reach of 27 um (DPL-0036), so the reach is raised to 100 um.
+repair_design
+if {[sta::worst_slack -corner slow -max] < 0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
 }
+if {[sta::worst_slack -corner fast -min] < 0} {
+  # delay cells for hold, as at the tree stage
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 5
+}
+global_route -start_incremental
+detailed_placement -max_displacement {100 100}
+check_legal
+global_connect
+set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $report_dir/grt_congestion_repaired.rpt]]
+estimate_parasitics -global_routing
 
 set wns [sta::worst_slack -corner slow -max]
 set tns [sta::total_negative_slack -corner slow -max]

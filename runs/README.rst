@@ -16,6 +16,11 @@ place-fix     detailed placement +12.0        0.0          -9.2        \-       
 backend-1     in global route    +15.8 (tree) 0.0 (tree)   +0.9 (tree) 73605 (GR) \-   225.0 x 270.0 um, 85,653 cells
 backend-2     in global route    +15.5 (tree) 0.0 (tree)   +2.1 (tree) 157 (GR)   \-   225.0 x 270.0 um, 79,464 cells
 backend-3     in global route    +5.1 (tree)  0.0 (tree)   +2.1 (tree) 109 (GR)   \-   225.0 x 270.0 um, 78,846 cells
+backend-4a    in global route    +67.5 (tree) 0.0 (tree)   +1.9 (tree) 52 (GR)    \-   225.0 x 270.0 um, 78,352 cells
+backend-4d    in global route    +88.3 (tree) 0.0 (tree)   +1.5 (tree) 53 (GR)    \-   225.0 x 270.0 um, 78,491 cells
+backend-4e    in global route    +91.4 (tree) 0.0 (tree)   +4.3 (tree) 42 (GR)    \-   225.0 x 270.0 um, 78,349 cells
+backend-4g    global route       -15.4 (GR)   -19.1 (GR)   -47.3 (GR)  0          \-   225.0 x 270.0 um
+backend-4h    global route       -8.3 (GR)    -10.8 (GR)   -26.6 (GR)  0          \-   225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -24,7 +29,9 @@ table gives the figures after the clock tree's repair, with placement parasitics
 ``trial-place`` is from a trial global route of the placed database, not a flow stage. That of ``backend-1`` is from a
 route of its database without rip-up rounds, since the flow's own global route was stopped before it converged.
 Those of backend-2 and backend-3 are what the flow's route had left after its last rip-up round that was recorded
-(round 30 for backend-2, which was then stopped, and round 50, the last, for backend-3). Their timing columns are from the tree stage, with placement
+(round 30 for backend-2, which was then stopped, and round 50, the last, for backend-3). For backend-4a and 4d it is
+the total after 50 rounds, and for 4e the report's sum after 30, when it was stopped. Backend-4g and 4h route
+backend-4e's database and their figures are on the global route's parasitics after the stage's repairs (``(GR)``). Their timing columns are from the tree stage, with placement
 parasitics.
 
 Records:
@@ -40,3 +47,6 @@ Records:
 * Global route of the revised floorplan (backend-2, backend-3): the tables facing outwards and grouped by kind, the
   blocked gap in the south band, delay cells for hold, the upper layers' route adjustment, with the layout picture
   ``placed.png``.
+* Global route of the turned tables (backend-4a to backend-4h): the lower tables upside down and raised above a
+  line of the router's grid, the upper layers kept back by 0.10, the stage's repair on the route, and the first
+  route without overflow.

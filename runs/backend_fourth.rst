@@ -1,0 +1,95 @@
+Global route of the turned tables (backend-4a to backend-4g)
+============================================================
+
+Seven passes from macro placement or from the database after the shift-mode stage to the global route, each on 8
+threads, in ``build/flow_a`` to ``build/flow_g``. Setup is at SS and hold at FF, in ``rate64``, with placement
+parasitics up to the shift-mode stage. Overflow is the sum over the global router's congestion report, written every
+five rip-up rounds; the stage itself judges the total of the router's congestion table, which read 52 where the
+report summed 48 after backend-4a's last round.
+
+========== ===================================================== ====================================================
+Run        Flow                                                  Overflow after rip-up rounds 5, 10, 15, 20, 25, 30
+========== ===================================================== ====================================================
+backend-4a commit f71de35: the lower table of each column            1,906, 357, 139, 89, 77, 56; 43 after 45, 48
+           upside down (MX, R180)                                    after 50
+backend-4b all four tables upside down                               1,686, 324, 147, 104, 89, 65; 57 after 45
+backend-4c backend-4a's database, up to 100 rounds                   the same as backend-4a round for round; stopped
+                                                                     after 35
+backend-4d backend-4a with the east apron under the whole            1,215, 218, 105, 79, 66, 60; 53 after 50
+           flip-mask column
+backend-4e backend-4a with the lower tables' foot at 172.152 um,     1,689, 321, 138, 86, 62, 42; stopped
+           above a line of the router's grid; up to 100 rounds
+backend-4f backend-4e's database, M5 to M7 kept back by 0.10         611, 91, 30, 16, 5
+           instead of 0.15
+backend-4g backend-4f's database, the stage's repair of timing      611, 91, 30, 16, 5; none left after its route
+           only (commit d6a8cfb's flow)
+backend-4h backend-4f's database, repair_design back in the stage    611, 91, 30, 16, 5; none left after its route
+           and a legaliser reach of 100 um (the flow as committed)
+========== ===================================================== ====================================================
+
+Findings
+--------
+
+**Read pins at the channel's mouth.** Turning the lower table of each column upside down puts its 256 read pins at
+the top of its edge and only the clock, enables and address at the channel's foot. Backend-4a's route had 77 units
+after 25 rounds where backend-3's had 118. Turning the upper tables too (backend-4b) was no better, since their read
+pins then sit at the core's top edge, the furthest from their readers.
+
+**The last corner.** In backend-4a, 4c and 4d the largest share of what was left lay in one routing cell at the
+foot of the east channel: the lower flip-mask table's corner, where the cell was cut by the macro's edge 0.15 um
+above its floor. After 45 rounds of backend-4a it held 15 of the 43 units, with 23 wires against a capacity of 8,
+on ``flip_word``, the staging words and the table's own control nets. The register block's staging word is the write data of the pattern and the flip-mask
+tables alike, so each of its bits crosses from the staging register below the columns into both channels, and
+``flip_word`` crosses west to the read-back multiplexer and the builder. An apron under the whole flip-mask column
+(backend-4d) kept logic out of the rows below the corner but left the corner as it was. Raising the tables' foot
+above the router's grid line (backend-4e) made the cell below whole; the wires then turned west over the table's
+lowest row, where only M6 runs, and the overflow after 30 rounds fell from 56 to 42.
+
+**The upper layers.** Over a macro M6 is the only horizontal layer, and the corner's wires crossed it there. With
+M5 to M7 kept back by 0.10 instead of 0.15, the route of backend-4e's database fell to 16 units after 20 rounds and
+5 after 25 (backend-4f). M2 to M4 keep 0.25, since 0.15 there had left the detailed router with about 22,000
+violations after two hours (backend-1).
+
+**The stage's repair.** Backend-4a's route ended its 50 rounds at 52 units; the stage's ``repair_design`` on the
+route's parasitics then ran for over an hour without finishing its first pass over the 74,873 nets, and the run was
+stopped. Slew, capacitance and fanout were repaired at the tree stage, so the stage now repairs only setup or hold,
+and only where the route's parasitics show a miss (backend-4g).
+
+**A clean route.** Backend-4f's route had no overflow after 26 rounds and 18 minutes. Its stage then stopped
+in legalisation (DPL-0036): ``repair_design`` had inserted 733 buffers on 417 nets with slew misses, and one of them,
+on a long net of the upper pattern table, found no site within the legaliser's default reach of 27 um. Backend-4g,
+without ``repair_design``, and backend-4h, with it and a reach of 100 um, routed the same database to the same clean
+route, and both passed the stage (setup at least -20 ps and no overflow, after the incremental route of the
+repairs). Backend-4h's database is the one detailed-routed.
+
+================================== ================= =================
+Figure, on the route's parasitics  backend-4g        backend-4h
+================================== ================= =================
+overflow after the repairs         0                 0
+setup WNS before and after repair  -114.6, -15.4 ps  -114.6, -8.3 ps
+setup TNS after repair             -19.1 ps          -10.8 ps
+hold WNS before and after repair   -93.5, -47.3 ps   -93.5, -26.6 ps
+hold TNS after repair              -476.7 ps         -161.1 ps
+buffers for slew, cells for hold   none, 171         733, 168
+stage time                         2,046 s           2,504 s
+================================== ================= =================
+
+The setup misses are on the event outputs ``evt_mask[7]`` and ``evt_seq[0]``, the hold misses on the write data
+of the upper flip-mask table (``wd_in[29]``, -26.6 ps). Each repair reached its margin on its own estimate; the
+misses are what the incremental route of the repaired cells left. They are for the detailed route's extraction to
+confirm and for an ECO stage to mend.
+
+**Clock tree.** On backend-4e's database after the shift-mode stage (the database that backend-4f and 4g route),
+``make check-clock-tree`` gives a skew of 62.3 ps and an insertion of 332.2 ps from ``lclk_hi`` (332.7 ps from
+``lclk_lo``), 76.5 ps of it between the pin and the root OR, inside the 80 and 350 ps limits. On backend-4a's tree
+it gave 60.7 and 356.8 ps (root 87.8 ps), which missed.
+
+================================== ================= ================= =================
+Figure                             backend-4a        backend-4d        backend-4e
+================================== ================= ================= =================
+placed setup WNS, TNS              +84.8, 0.0 ps     +95.9, 0.0 ps     +101.8, 0.0 ps
+setup, hold after the tree         +67.5, +1.9 ps    +88.3, +1.5 ps    +91.4, +4.3 ps
+hold after the shift-mode stage    +1.4 ps           +1.9 ps           +3.5 ps
+cells after the tree, taps         78,352            78,491            78,349
+SLVT share after the tree          24.3%             24.3%             24.3%
+================================== ================= ================= =================
