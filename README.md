@@ -11,55 +11,57 @@ about 62,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-The block is not signed off. It has been taken through the clock tree and its hold repair, its global route does not
-clear yet, and no detailed route, GDS or full `signoff run` of it exists. The figures below come from run backend-3 (`runs/`), the
-flow of commit 9f18c68 run in `build/flow_t` as the flow stages run it, except where another run is named. Its global
-route had the default 50 rip-up rounds, as the stage has now, where that commit asked for 100.
+The block is not signed off. Its global route is clear of overflow for the first time, and its detailed route was
+started this session; no GDS or full `signoff run` of it exists yet. The figures below come from the flow of commit
+28a28cd: placement and tree from run backend-4e (`build/flow_e`), the global route from backend-4h, which routes
+backend-4e's database with the committed global-route stage (`build/flow_h`), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | sustained rate (`FIGURE flits_per_kcycle`) | at least 250 | 250 | bench `workload` |
 | pass-through latency (`FIGURE passthrough_cycles`) | at most 3 | 3 | bench `workload` |
 | verdict latency (`FIGURE verdict_cycles`) | at most 6 | 5 | bench `workload` |
-| cells | about 50,000 | 61,704 after synthesis (`NUM_GEN` 2) | backend-3 |
-| starting utilization | 56% | 56.16% | backend-3, placement check |
-| outline height / width | 1.2 | 1.1999 (225.0 x 270.0 um) | backend-3 |
-| setup at SS, `rate64`, placed | within about 5% (-50 ps) | +85.9 ps (TNS 0) | backend-3 |
-| setup and hold after the tree, `rate64` | not negative | +5.1 ps, +2.1 ps (placement parasitics) | backend-3 |
-| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 63.8 ps / 354.9 ps; insertion missed | backend-3, `make check-clock-tree` |
-| SLVT share | at most 35% | 24.1% of cells with taps (after the tree) | backend-3 |
+| cells | about 50,000 | 61,704 after synthesis (`NUM_GEN` 2) | backend-4e |
+| starting utilization | 56% | 56.16% | backend-4e, placement check |
+| outline height / width | 1.2 | 1.1999 (225.0 x 270.0 um) | backend-4e |
+| setup at SS, `rate64`, placed | within about 5% (-50 ps) | +101.8 ps (TNS 0) | backend-4e |
+| setup and hold after the tree, `rate64` | not negative | +91.4 ps, +4.3 ps (placement parasitics) | backend-4e |
+| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 62.3 ps / 332.2 ps | backend-4e, `make check-clock-tree` |
+| SLVT share | at most 35% | 24.3% of cells with taps (after the tree) | backend-4e |
+| global route overflow | none | 0 after 25 rip-up rounds | backend-4h |
+| setup and hold on the global route, `rate64` | not negative | -8.3 ps, -26.6 ps (TNS -10.8, -161.1 ps) | backend-4h |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | static IR drop | at most 3% per rail | 2.5% VDD, 2.4% VSS (estimate on a trial database) | power grid section of the specification |
 | rate switch: eight changes, whole pulses, no miscompare | pass | pass | `make test-rate-switch` |
-| global route overflow | none | 109 units after 50 rip-up rounds (2,331 after 5), not cleared | backend-3 |
 
 Closed: the specification, interface and review table; the Murphi models; the full RTL with `NUM_GEN` set from the
-first synthesis; the testbench (12 runs, all passing, 100% of lines and branches, mutants in CI); a formal proof of
-the counters' saturation flags, in CI; the constraints of the three modes, which pass `signoff --early` on the placed
-database; the flow through detailed placement on the revised floorplan, with placed timing inside its target in
-`rate64` (`rate32`, +379.4 ps on backend-1's placement, was not measured again); the clock-tree, shift-hold and global-route stages; the own checks for scan shift, four-state reset, the
-reset sweep across a high phase of `lclk_hi`, skew and insertion, the SLVT share, utilization, pin sides and macro
-orientation, all run by `make signoff`. Sign-off's size, structure, crossings, equivalence and RTL checks pass on the
-database after backend-3's tree; its gate-level simulation last passed on the database of backend-1's rebuilt tree
-(24 of 24 runs) and was not run on the later ones.
+first synthesis, frozen at commit 31adf88 (a later change needs a reason from a report, a review or a failing test);
+the testbench (12 runs, all passing, 100% of lines and branches, mutants and coverage in CI); a formal proof of the
+counters' saturation flags, in CI; the constraints of the three modes, which pass `signoff --early` on the placed
+database; the flow through the clock tree, shift-mode hold repair and a global route without overflow, on a
+floorplan whose lower tables stand upside down; clock skew and insertion inside their limits on backend-4e's tree;
+the own checks for scan shift, four-state reset, the reset sweep across a high phase of `lclk_hi`, skew and
+insertion, the SLVT share, utilization, pin sides and macro orientation, all run by `make signoff`. Sign-off's size,
+structure, crossings, equivalence and RTL checks passed on backend-3's database after its tree and were not run on
+backend-4's; its gate-level simulation last passed on the database of backend-1's rebuilt tree (24 of 24 runs).
 
 Open:
 
-- The global route does not clear. Backend-3's route fell to 118 units of overflow after 25 rip-up rounds and ended
-  its 50 rounds at 109. About half lies at the foot of the east table channel, where the lower flip-mask table's 256
-  read pins sit in the macro's lowest 12 um and the staging words and `flip_word` cross below it. Turning the table
-  columns upside down, so that the read pins sit at the top of each table, is the next change to try. The
-  floorplan's revision (tables facing outwards and grouped by kind, the south gap blocked) and the delay cells for
-  hold took the route from tens of thousands of units to this.
-- No detailed route, GDS or full `signoff run` exists, so `signoff/pending` is not written yet, and RTL freeze is
-  not declared.
-- Clock insertion: 354.9 ps from `lclk_hi` against 350 ps (skew 63.8 ps passes), 87.3 ps of it from the pin to the
-  root OR. The own check `make check-clock-tree` fails on it. Backend-2's tree met it at 346.9 ps.
+- Detailed route, fill and GDS: the detailed route of backend-4h's database was running when this was written, so
+  no full `signoff run` exists and `signoff/pending` is not written yet.
+- Timing on the global route: setup misses by 8.3 ps at the event outputs `evt_mask[7]` and `evt_seq[0]`, and hold
+  by 26.6 ps at the upper flip-mask table's write data, after the stage's repairs and their incremental route. Each
+  repair met its margin on its own estimate. They wait for the detailed route's extraction and an ECO stage.
 - The static drop is met only with bumps at a 64.8 um pitch over the block, half the usual pitch. Chip integration
   must give the block that pattern. The figure is an estimate from a trial database; sign-off's power and ir checks
   need the routed database.
 - Size: 61,704 cells against about 50,000, because every unit but the CRC trees is larger than planned.
+- Clock insertion moves with the placement: 332.2 ps on backend-4e's tree, 356.8 ps on backend-4a's and 354.9 ps
+  on backend-3's, against 350 ps. It has no margin that the flow holds.
+- The register block's staging word is the write data of all four tables, so each of its 512 bits crosses into both
+  table channels; the last overflow of every route before backend-4f lay where those wires and `flip_word` turn
+  west at the east channel's foot.
 - One control mutant survives the bench: a counter's saturation flag, which shows only after about 2^32 events. The
   formal check `make test-logger-saturation` catches it, but its counterexample starts from a power-up value of the
   shared incrementer's register, which has no reset, rather than from 2^32 counted events.
@@ -81,6 +83,10 @@ Open:
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
 | `make finish` | the flow on through the clock tree, shift-mode hold repair, global and detailed routing, fill and the GDS |
 | `make signoff` | the flow to GDS, the full `signoff run`, then every own check on the final database (hours, outside CI) |
+
+Every flow target takes `FLOW_DIR=build/NAME` to build in another folder, and `make signoff` then judges that
+folder (`signoff run signoff/cte.toml -D flow=build/NAME`). `THREADS` (default 8) sets the thread count, which a
+run must keep to repeat exactly.
 
 The tools it needs are those of this machine: `signoff` (the sign-off command, whose verdict alone signs the block
 off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3, SymbiYosys with z3 and
