@@ -20,7 +20,7 @@ backend-4a    in global route    +67.5 (tree) 0.0 (tree)   +1.9 (tree) 52 (GR)  
 backend-4d    in global route    +88.3 (tree) 0.0 (tree)   +1.5 (tree) 53 (GR)    \-   225.0 x 270.0 um, 78,491 cells
 backend-4e    in global route    +91.4 (tree) 0.0 (tree)   +4.3 (tree) 42 (GR)    \-   225.0 x 270.0 um, 78,349 cells
 backend-4g    global route       -15.4 (GR)   -19.1 (GR)   -47.3 (GR)  0          \-   225.0 x 270.0 um
-backend-4h    global route       -8.3 (GR)    -10.8 (GR)   -26.6 (GR)  0          \-   225.0 x 270.0 um
+backend-4h    in detailed route  -8.3 (GR)    -10.8 (GR)   -26.6 (GR)  0          101  225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -31,7 +31,9 @@ route of its database without rip-up rounds, since the flow's own global route w
 Those of backend-2 and backend-3 are what the flow's route had left after its last rip-up round that was recorded
 (round 30 for backend-2, which was then stopped, and round 50, the last, for backend-3). For backend-4a and 4d it is
 the total after 50 rounds, and for 4e the report's sum after 30, when it was stopped. Backend-4g and 4h route
-backend-4e's database and their figures are on the global route's parasitics after the stage's repairs (``(GR)``). Their timing columns are from the tree stage, with placement
+backend-4e's database and their figures are on the global route's parasitics after the stage's repairs (``(GR)``).
+The DRC column of backend-4h is the detailed router's violation count after its 31st round, when the run was
+stopped by the session's end. Their timing columns are from the tree stage, with placement
 parasitics.
 
 Records:
@@ -49,4 +51,4 @@ Records:
   ``placed.png``.
 * Global route of the turned tables (backend-4a to backend-4h): the lower tables upside down and raised above a
   line of the router's grid, the upper layers kept back by 0.10, the stage's repair on the route, and the first
-  route without overflow.
+  route without overflow, with its congestion map ``global_route.png``, and the first detailed route.

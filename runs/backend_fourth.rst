@@ -79,6 +79,10 @@ of the upper flip-mask table (``wd_in[29]``, -26.6 ps). Each repair reached its 
 misses are what the incremental route of the repaired cells left. They are for the detailed route's extraction to
 confirm and for an ECO stage to mend.
 
+``global_route.png`` is the stage's routing-congestion map of backend-4h (``build/flow_h/reports/grt_congestion.png``,
+scaled to 560 pixels by ImageMagick's ``convert -resize 560x -colors 64``): macros read as crowded because only
+M5 to M7 cross them.
+
 **Clock tree.** On backend-4e's database after the shift-mode stage (the database that backend-4f and 4g route),
 ``make check-clock-tree`` gives a skew of 62.3 ps and an insertion of 332.2 ps from ``lclk_hi`` (332.7 ps from
 ``lclk_lo``), 76.5 ps of it between the pin and the root OR, inside the 80 and 350 ps limits. On backend-4a's tree
@@ -93,3 +97,22 @@ hold after the shift-mode stage    +1.4 ps           +1.9 ps           +3.5 ps
 cells after the tree, taps         78,352            78,491            78,349
 SLVT share after the tree          24.3%             24.3%             24.3%
 ================================== ================= ================= =================
+
+Detailed route of backend-4h
+----------------------------
+
+The flow's detailed-route stage ran on backend-4h's database on 14 threads (``make finish FLOW_DIR=build/flow_h
+THREADS=14``), with up to 37 GB of memory. Its violations after each optimisation round were 43,715, 12,420,
+11,570, 887, 183, 145, 127, 126, then between 101 and 173 up to round 31, when the session's end stopped the run
+(about 80 minutes in). So no routed database, extraction, fill, GDS or sign-off run came of it.
+
+**Stream pins under the M6 straps.** The router's report after ten rounds (``drt_drc.rpt-10.rpt``) holds 126
+violations, every one within 0.2 um of the west or east edge (124 on M6): 77 shorts and 48 spacing faults between
+the M6 stream pins and the VDD and VSS straps, and one cut spacing. The pin stage keeps M6 pins off the straps by
+the grid's settings, but it counted the strap offset from the die's corner to the strap's edge, where the power grid
+counts it from the core's corner (2.16 um higher) to the first strap's centre. The straps of this database lie at
+2.529 to 3.201 um past each 5.4 um step; the pin stage kept 0.413 to 1.285 um clear. Every earlier run has the same
+fault; no check looked at pins against straps, and detailed routing had not been reached before. The fix is to count
+the offset as the grid does, and a placement check of pin shapes against the straps on their layer; both wait for a
+run that confirms them, since they move every M6 pin.
+

@@ -11,8 +11,8 @@ about 62,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-The block is not signed off. Its global route is clear of overflow for the first time, and its detailed route was
-started this session; no GDS or full `signoff run` of it exists yet. The figures below come from the flow of commit
+The block is not signed off. Its global route is clear of overflow for the first time; its first detailed route
+was stopped at 101 violations after 31 rounds, and no GDS or full `signoff run` of it exists yet. The figures below come from the flow of commit
 28a28cd: placement and tree from run backend-4e (`build/flow_e`), the global route from backend-4h, which routes
 backend-4e's database with the committed global-route stage (`build/flow_h`), except where another run is named.
 
@@ -48,8 +48,13 @@ backend-4's; its gate-level simulation last passed on the database of backend-1'
 
 Open:
 
-- Detailed route, fill and GDS: the detailed route of backend-4h's database was running when this was written, so
-  no full `signoff run` exists and `signoff/pending` is not written yet.
+- Detailed route, fill and GDS: the detailed route of backend-4h's database fell from 43,715 violations to about
+  100 and was stopped after 31 rounds, so no full `signoff run` exists and `signoff/pending` is not written yet.
+- The M6 stream pins sit under the VDD and VSS M6 straps at the die's west and east edges: the pin stage counts
+  the strap offset from the die's corner to the strap's edge, where the power grid counts it from the core's
+  corner to the first strap's centre. The detailed router's last 126 violations are those shorts and spacing
+  faults. No placement check compares pins with straps yet. Fixing the count moves every M6 pin, so it needs a new
+  run from pin placement (`runs/backend_fourth.rst`).
 - Timing on the global route: setup misses by 8.3 ps at the event outputs `evt_mask[7]` and `evt_seq[0]`, and hold
   by 26.6 ps at the upper flip-mask table's write data, after the stage's repairs and their incremental route. Each
   repair met its margin on its own estimate. They wait for the detailed route's extraction and an ECO stage.
