@@ -25,13 +25,18 @@ set band_low [expr {$band_low + $margin}]
 set band_high [expr {$band_high - $margin}]
 set band_middle [expr {($band_low + $band_high) / 2}]
 
-# Tracks, and the M6 straps that the pins must keep clear of
+# Tracks, and the M6 straps that the pins must keep clear of. The power grid
+# counts a strap's offset from the core's corner to the first strap's centre
+# line. Counted from the die's corner to the strap's edge, as here before, the
+# M6 pins of run backend-4h sat under the straps, and the detailed router was
+# left with 126 shorts and spacing faults between them at the die's edges.
+set core [$block getCoreArea]
 set m4_offset 0.012
 set m4_pitch 0.048
 set m6_offset 0.016
 set m6_pitch 0.064
 set strap_pitch $::env(PDN_M6_PITCH)
-set strap_offset $::env(PDN_M6_OFFSET)
+set strap_offset [expr {[um [$core yMin]] + $::env(PDN_M6_OFFSET) - $::env(PDN_M6_WIDTH) / 2.0}]
 set strap_span [expr {2 * $::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING)}]
 set strap_clearance 0.1
 
@@ -135,7 +140,7 @@ foreach name {lclk_hi phy_rate_sel lclk_lo} {
 set m5_offset 0.012
 set m5_pitch 0.048
 set m5_strap_pitch $::env(PDN_M5_PITCH)
-set m5_strap_offset $::env(PDN_M5_OFFSET)
+set m5_strap_offset [expr {[um [$core xMin]] + $::env(PDN_M5_OFFSET) - $::env(PDN_M5_WIDTH) / 2.0}]
 set m5_strap_span [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
 
 proc under_m5_strap {x} {

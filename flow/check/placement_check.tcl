@@ -358,6 +358,41 @@ foreach bterm [$block getBTerms] {
 }
 result pin_clearance [expr {$pin_over_macro == 0}] "$pin_over_macro pins on M1 to M4 over a macro"
 
+# pin shapes clear of the supply straps on their layer, by the layer's spacing
+set straps [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        dict lappend straps [[$sbox getTechLayer] getName] \
+          [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+set pin_on_strap {}
+foreach bterm [$block getBTerms] {
+  set box [pin_box [$bterm getName]]
+  if {$box == {} || ![dict exists $straps [lindex $box 4]]} {
+    continue
+  }
+  lassign $box x1 y1 x2 y2 layer_name
+  set space [[$tech findLayer $layer_name] getSpacing]
+  foreach sbox [dict get $straps $layer_name] {
+    lassign $sbox sx1 sy1 sx2 sy2
+    if {$x1 < $sx2 + $space && $x2 > $sx1 - $space && $y1 < $sy2 + $space && $y2 > $sy1 - $space} {
+      lappend pin_on_strap "[$bterm getName] ($layer_name)"
+      break
+    }
+  }
+}
+if {![dict exists $straps M6]} {
+  result pin_straps 0 "no M6 supply straps in the database, so the pins cannot be checked against them"
+} else {
+  result pin_straps [expr {[llength $pin_on_strap] == 0}] \
+    "[llength $pin_on_strap] pins within a spacing of a supply strap [lrange $pin_on_strap 0 4]"
+}
+
 # scan chains: each traced from scan_in[k] to scan_out[k] as planned
 set planned [dict create]
 set order [open $::env(SCAN_ORDER)]
