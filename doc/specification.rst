@@ -278,7 +278,9 @@ M4 only, so nets may cross over them on M5 to M7.
 
 All stream pins lie within the height of the centre band, on M4 and M6 alternately, because no row exists beside a
 macro. Bit *i* of ``ll_tx_data`` and of ``phy_tx_data`` sit at the same height on opposite edges, and so do
-``phy_rx_data`` and ``ll_rx_data``, with transmit above receive.
+``phy_rx_data`` and ``ll_rx_data``, with transmit above receive. An M5 or M6 pin keeps at least 0.1 um clear of
+the supply straps of its layer, whose offsets the pin stage counts as the power grid does, from the core's corner
+to the first strap's centre line; the placement check fails on any pin within a spacing of a strap.
 
 Signals are routed on M1 to M7.
 

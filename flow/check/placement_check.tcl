@@ -358,7 +358,7 @@ foreach bterm [$block getBTerms] {
 }
 result pin_clearance [expr {$pin_over_macro == 0}] "$pin_over_macro pins on M1 to M4 over a macro"
 
-# pin shapes clear of the supply straps on their layer, by the layer's spacing
+# signal pin shapes clear of the supply straps on their layer, by the layer's spacing
 set straps [dict create]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -372,6 +372,10 @@ foreach net_name {VDD VSS} {
 }
 set pin_on_strap {}
 foreach bterm [$block getBTerms] {
+  # the supply pins are their straps' own
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set box [pin_box [$bterm getName]]
   if {$box == {} || ![dict exists $straps [lindex $box 4]]} {
     continue
