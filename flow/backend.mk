@@ -6,6 +6,7 @@ CTS_ODB   := $(FLOW_DIR)/9_cts.odb
 SHIFT_ODB := $(FLOW_DIR)/9_2_shift_hold.odb
 GRT_ODB   := $(FLOW_DIR)/10_grt.odb
 DRT_ODB   := $(FLOW_DIR)/11_drt.odb
+ECO_ODB   := $(FLOW_DIR)/11_2_eco.odb
 FINAL_ODB := $(FLOW_DIR)/final.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
@@ -29,12 +30,13 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach m,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(m).lef)
 STREAM_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts shift_hold grt drt finish check-clock-tree check-clock-tree-cases
+.PHONY: cts shift_hold grt drt eco finish check-clock-tree check-clock-tree-cases
 
 cts:    $(CTS_ODB)
 shift_hold: $(SHIFT_ODB)
 grt:    $(GRT_ODB)
 drt:    $(DRT_ODB)
+eco:    $(ECO_ODB)
 finish: $(FINAL_GDS)
 
 # 9 clock trees and timing repair
@@ -75,12 +77,27 @@ $(DRT_ODB): $(STAMPS)/drt.hash | $(GRT_ODB)
 	mv -f $@.tmp $@; \
 	echo "11_drt $$(( $$(date +%s) - start )) s" > $(FLOW_REPORTS)/runtime/11_drt.txt
 
+# 11.2 timing ECO on the routed layout, with the same time limit as the detailed route
+$(STAMPS)/eco.hash: $(STAMPS)/drt.hash FORCE
+	$(call stage_hash,$< $(COMMON_TCL) flow/eco.tcl $(FLOW_SDC_FILES),$(DONT_USE_CELLS) $(DRT_END_ITERATION))
+
+$(ECO_ODB): $(STAMPS)/eco.hash | $(DRT_ODB)
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)/runtime
+	@echo "stage 11_2_eco"
+	@start=$$(date +%s); \
+	IN_ODB=$(DRT_ODB) OUT_ODB=$@.tmp timeout $(DRT_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) \
+		-log $(FLOW_LOGS)/11_2_eco.log flow/eco.tcl > $(FLOW_LOGS)/11_2_eco.out 2>&1 || { \
+		grep -h -E "ERROR|Error" $(FLOW_LOGS)/11_2_eco.out | tail -5; \
+		echo "stage 11_2_eco failed or ran past $(DRT_TIMEOUT) s, see $(FLOW_LOGS)/11_2_eco.log"; exit 1; }; \
+	mv -f $@.tmp $@; \
+	echo "11_2_eco $$(( $$(date +%s) - start )) s" > $(FLOW_REPORTS)/runtime/11_2_eco.txt
+
 # 12 fill, final database, DEF, GDS and picture
-$(STAMPS)/finish.hash: $(STAMPS)/drt.hash FORCE
+$(STAMPS)/finish.hash: $(STAMPS)/eco.hash FORCE
 	$(call stage_hash,$< $(COMMON_TCL) flow/finish.tcl,$(FILL_CELLS) $(STREAM_LEFS) $(STREAM_GDS))
 
-$(FINAL_ODB): $(STAMPS)/finish.hash | $(DRT_ODB)
-	$(call run_stage,flow/finish.tcl,$(DRT_ODB),$@,12_finish)
+$(FINAL_ODB): $(STAMPS)/finish.hash | $(ECO_ODB)
+	$(call run_stage,flow/finish.tcl,$(ECO_ODB),$@,12_finish)
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
