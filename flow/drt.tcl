@@ -42,10 +42,11 @@ set wns [sta::worst_slack -corner slow -max]
 set tns [sta::total_negative_slack -corner slow -max]
 set hold [sta::worst_slack -corner fast -min]
 set hold_tns [sta::total_negative_slack -corner fast -min]
-set wire_length 0
+# Routed signal and clock nets. A wire's length comes to Tcl as a pointer, not a number, so none is summed.
+set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL"} {
-    incr wire_length [[$net getWire] getLength]
+    incr routed
   }
 }
 
@@ -55,7 +56,7 @@ puts $report [format "setup WNS at slow   %8.1f ps" $wns]
 puts $report [format "setup TNS at slow   %8.1f ps" $tns]
 puts $report [format "hold WNS at fast    %8.1f ps" $hold]
 puts $report [format "hold TNS at fast    %8.1f ps" $hold_tns]
-puts $report [format "signal wire         %8.0f um" [um $wire_length]]
+puts $report [format "routed nets         %8d" $routed]
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/drt_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/drt_hold_paths.txt

@@ -1,6 +1,8 @@
 # Sign-off of cte: the locked limits, the implementation's files, and what the limits leave to the design
 include = "signoff/cte.limits.toml"
 design = "design.json"
+# About 78,000 cells and 18 macros: every tool gets twice its default time.
+patience = 2
 
 # The flow's folder; another run of the flow is judged with -D flow=build/NAME.
 [vars]
