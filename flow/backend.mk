@@ -77,9 +77,9 @@ $(DRT_ODB): $(STAMPS)/drt.hash | $(GRT_ODB)
 	mv -f $@.tmp $@; \
 	echo "11_drt $$(( $$(date +%s) - start )) s" > $(FLOW_REPORTS)/runtime/11_drt.txt
 
-# 11.2 timing ECO on the routed layout, with the same time limit as the detailed route
+# 11.2 timing ECO on the routed layout by Vt swaps, with the detailed route's time limit
 $(STAMPS)/eco.hash: $(STAMPS)/drt.hash FORCE
-	$(call stage_hash,$< $(COMMON_TCL) flow/eco.tcl $(FLOW_SDC_FILES),$(DONT_USE_CELLS) $(DRT_END_ITERATION))
+	$(call stage_hash,$< $(COMMON_TCL) flow/eco.tcl $(FLOW_SDC_FILES),$(DONT_USE_CELLS))
 
 $(ECO_ODB): $(STAMPS)/eco.hash | $(DRT_ODB)
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)/runtime

@@ -1,29 +1,27 @@
-# Timing ECO of the routed cte: setup and hold that miss on the extracted layout are repaired,
-# the changed cells legalised, their nets routed again by the incremental global route and the
-# detailed router, and the timing read again on a new extraction. A routed database that meets
-# both passes through unchanged.
+# Timing ECO of the routed cte. Setup that misses on the extracted layout is repaired by Vt swaps
+# alone: the kit's Vt variants of a cell share its outline and pins, so the routed wires stay as
+# they are and no net is routed again. The timing is then read on a new extraction. A routed
+# database that meets setup passes through unchanged.
+#
+# Why no buffers and no detailed route: on backend-4i the ECO's detailed route of the routed block
+# grew past the machine's 47 GB in its first round and was killed, at 14 and at 8 threads, where
+# the first detailed route had peaked at 42.6 GB. Hold misses are only reported here.
 
 source flow/common.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# the global route stage's layer adjustments, so that the rerouted nets see the same capacity
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.25
-set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.10
 if {![grt::have_routes]} {
   utl::error FLW 80 "$::env(IN_ODB) holds no global route"
 }
 
-# extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# the detailed-route stage's extraction, read for each corner
+set drt_spef $::env(FLOW_DIR)/11_drt.spef
+if {![file readable $drt_spef]} {
+  utl::error FLW 81 "$drt_spef, the detailed-route stage's extraction, is missing"
 }
-
-extract $::env(FLOW_DIR)/11_2_eco_in.spef
+read_spef -corner slow $drt_spef
+read_spef -corner fast $drt_spef
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 check_constraints
@@ -31,70 +29,61 @@ set_propagated_clock [all_clocks]
 set pre_setup [sta::worst_slack -corner slow -max]
 set pre_hold [sta::worst_slack -corner fast -min]
 
-set violations 0
-if {$pre_setup < 0 || $pre_hold < 0} {
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {$pre_setup < 0} {
+  # The resizer marks the swapped cells' nets for the global router, which must be started for it.
   global_route -start_incremental
-  if {$pre_setup < 0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-  }
-  if {[sta::worst_slack -corner fast -min] < 0} {
-    # delay cells for hold, as at the tree and global route stages
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 5
-  }
-  detailed_placement -max_displacement {100 100}
-  check_legal
-  global_connect
-  global_route -end_incremental -verbose
-
-  set route_args {}
-  if {$::env(DRT_END_ITERATION) != ""} {
-    lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
-  }
-  # On a routed block the router can stop with DRT-1231, a pin without an access point, on a net
-  # that the repair did not touch. That net's wires are taken up and the route is run again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-      {*}$route_args} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      utl::error FLW 82 "ECO detailed route, attempt $attempt: $message"
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL"} {
-      utl::error FLW 83 "ECO detailed route: $pin_name has no access point and no wire to take up"
-    }
-    utl::info FLW 84 "ECO detailed route, attempt $attempt: $pin_name has no access point; the wires of\
-      [[$iterm getNet] getName] are taken up"
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-  }
-  if {![file readable $report_dir/eco_drc.rpt]} {
-    utl::error FLW 81 "the router wrote no violation report"
-  }
-  set drc [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
+  # The hold cells stay as they are: the resizer takes BUFx4 as a faster variant of HB4xp67,
+  # which shares its outline but not its pins (seen on backend-4i).
+  set_dont_touch [get_cells -quiet -filter "ref_name =~ HB*"]
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+  global_route -end_incremental
 }
 
-# The database is written before extraction, which drops the router's patches.
+# Every swap must be to the same cell in another Vt (the name up to its _ASAP7_75t_ suffix), with
+# the same outline, or the routed wires would no longer fit its pins.
+set swapped {}
+foreach inst [$block getInsts] {
+  set before [dict get $masters [$inst getName]]
+  set master [$inst getMaster]
+  if {[$master getName] == $before} {
+    continue
+  }
+  set old [$db findMaster $before]
+  regsub {_ASAP7_75t_[A-Z]+$} $before {} old_cell
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} new_cell
+  if {$old_cell != $new_cell || [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    utl::error FLW 82 "ECO: [$inst getName] changed from $before to [$master getName], not a Vt variant"
+  }
+  lappend swapped "[$inst getName] $before [$master getName]"
+}
+
 write_stage
 
-extract $::env(FLOW_DIR)/11_2_eco.spef
+# timing on a new extraction of the same wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/11_2_eco.spef
+read_spef -corner slow $::env(FLOW_DIR)/11_2_eco.spef
+read_spef -corner fast $::env(FLOW_DIR)/11_2_eco.spef
 set wns [sta::worst_slack -corner slow -max]
 set tns [sta::total_negative_slack -corner slow -max]
 set hold [sta::worst_slack -corner fast -min]
 set hold_tns [sta::total_negative_slack -corner fast -min]
 
 set report [open $report_dir/eco.txt w]
-puts $report [format "router violations   %8d" $violations]
+puts $report [format "Vt swaps            %8d" [llength $swapped]]
 puts $report [format "setup WNS at slow   %8.1f ps (before the ECO %.1f)" $wns $pre_setup]
 puts $report [format "setup TNS at slow   %8.1f ps" $tns]
 puts $report [format "hold WNS at fast    %8.1f ps (before the ECO %.1f)" $hold $pre_hold]
 puts $report [format "hold TNS at fast    %8.1f ps" $hold_tns]
+foreach line $swapped {
+  puts $report "swapped $line"
+}
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/eco_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/eco_hold_paths.txt
+report_checks -path_delay max -corner slow -fields {cap slew fanout} > $report_dir/eco_worst_path.txt
