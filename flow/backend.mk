@@ -104,12 +104,13 @@ $(FINAL_GDS): $(FINAL_ODB)
 		--output $(KLAYOUT_LYT) --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_DIR)
 	@# The SRAMs have no layout in the kit, so their cells stay empty.
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cte -rd in_def=$(FINAL_DEF) \
-		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(KLAYOUT_LYT) \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/final.tmp.gds -rd tech_file=$(KLAYOUT_LYT) \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/12_stream.log 2>&1 || { \
 		grep -E "ERROR|Error" $(FLOW_LOGS)/12_stream.log | tail -5; exit 1; }
 	@if grep -qi "warning" $(FLOW_LOGS)/12_stream.log; then \
 		grep -i "warning" $(FLOW_LOGS)/12_stream.log | grep -v "GDS_ALLOW_EMPTY" | head -5; fi
-	mv -f $@.tmp $@
+	@# KLayout takes the format from the name's ending, so the partial file ends in .gds too.
+	mv -f $(FLOW_DIR)/final.tmp.gds $@
 
 # Clock tree check: skew and insertion from each link clock pin in its rate mode at the slow
 # corner, and the clock-path slew in every mode and corner where the SDC limits it.
