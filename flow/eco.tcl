@@ -33,14 +33,45 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set routed [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    dict set routed [$net getName] 1
+  }
+}
 if {$pre_setup < 0} {
-  # The resizer marks the swapped cells' nets for the global router, which must be started for it.
+  # The resizer marks the swapped cells' nets for the global router, which must be started for it
+  # (without it the swap crashed in the router's callback). That callback also destroys the
+  # detailed wires of each net that it marks: on backend-4i, 12 nets were left without wires. So
+  # every wire is detached from its net during the repair and attached again after it.
   global_route -start_incremental
+  set detached {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_detach $wire
+      lappend detached $wire $net
+    }
+  }
   # The hold cells stay as they are: the resizer takes BUFx4 as a faster variant of HB4xp67,
   # which shares its outline but not its pins (seen on backend-4i).
   set_dont_touch [get_cells -quiet -filter "ref_name =~ HB*"]
   repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
-  global_route -end_incremental
+  foreach {wire net} $detached {
+    odb::dbWire_attach $wire $net
+  }
+}
+
+# Every net that was routed must still be.
+set lost {}
+foreach net_name [dict keys $routed] {
+  set net [$block findNet $net_name]
+  if {$net == "NULL" || [$net getWire] == "NULL"} {
+    lappend lost $net_name
+  }
+}
+if {[llength $lost] > 0} {
+  utl::error FLW 83 "ECO: [llength $lost] nets lost their wires, first [lrange $lost 0 4]"
 }
 
 # Every swap must be to the same cell in another Vt (the name up to its _ASAP7_75t_ suffix), with

@@ -116,3 +116,55 @@ fault; no check looked at pins against straps, and detailed routing had not been
 the offset as the grid does, and a placement check of pin shapes against the straps on their layer; both wait for a
 run that confirms them, since they move every M6 pin.
 
+
+Backend-4i: the pins off the straps
+-----------------------------------
+
+Commit e7f1f94's flow from pin placement on, in ``build/flow_i`` (``make grt FLOW_DIR=build/flow_i``, 8 threads;
+floorplan and macro placement rerun from backend-4e's synthesis). The pin stage now counts each strap offset from
+the core's corner to the strap's centre. The placement check's new item ``pin_straps`` passes on its placement with
+no signal pin within a spacing of a strap; on backend-4e's placement it fails with 158 (``make ci`` runs it, and its
+bad case ``placement_pin_on_strap``, on every landing).
+
+================================== ================= =================
+Figure                             backend-4e        backend-4i
+================================== ================= =================
+placed setup WNS, TNS              +101.8, 0.0 ps    +88.0, 0.0 ps
+setup, hold after the tree         +91.4, +4.3 ps    +62.9, +3.3 ps
+hold after the shift-mode stage    +3.5 ps           +2.1 ps
+cells after the tree, taps         78,349            78,356
+SLVT share after the tree          24.3%             24.3%
+================================== ================= =================
+
+**Global route.** Overflow 610, 72, 24, 16 and 9 after rip-up rounds 5 to 25 and none after round 26 (21 minutes
+of routing). On the route's parasitics setup was +13.3 ps before any repair and hold -5.3 ps; ``repair_design``
+put 610 buffers on 364 nets, the hold repair 48 cells, and after their incremental route the stage read setup
++8.0 ps (TNS 0) and hold -3.8 ps (TNS -6.6 ps) at the write data of the lower flip-mask and pattern tables
+(``wd_in[87]``, ``wd_in[193]``). The stage took 2,396 s. Pins moved by under a micron changed the placement enough
+that setup after the tree is 28.5 ps below backend-4e's, but the global route comes out 16 ps better than
+backend-4h's, with a third of the hold buffers.
+
+**Detailed route.** The flow's detailed-route stage on 14 threads (``make finish FLOW_DIR=build/flow_i
+THREADS=14``): violations 43,600, 11,670, 10,871, 638, 184, 26, 15, 15 and none after the router's ninth round,
+in one hour, with a peak of 42.6 GB. No violation is left at the die's edges. The stage wrote its database and
+then stopped in its report (a wire's length reaches Tcl as a pointer); the report part of the fixed stage was run
+again on the written database (``build/flow_i/logs/11_drt_report.log``). On the extracted layout, setup at SS in
+``rate64`` is -15.3 ps (TNS -58.6 ps) and hold at FF +1.9 ps: the global route read setup 23.3 ps better than the
+extraction, where earlier runs had gained 20 to 45 ps at this step. The setup misses are at
+``u_regs/wait_cap`` (-15.3 ps), two terms of the checker's CRC (-14.8, -13.5 ps) and the trace outputs
+``evt_mask[2]`` and ``evt_mask[3]`` (-10.1, -2.8 ps).
+
+**ECO.** The first ECO stage repaired setup with the resizer's full move set (one buffer removed, four Vt swaps,
++12.8 ps on its estimate), but its detailed route of the routed block grew past the machine's 47 GB within its
+first round and was killed, at 14 threads and again at 8 (49 GB each time; the first detailed route had peaked at
+42.6 GB). The stage now swaps Vt alone, which keeps every outline and pin, so the wires stay and nothing is routed
+again. Left free, the resizer also took a BUFx4 for a faster HB4xp67, which shares the outline but not the pins;
+the stage's guard stopped on it (FLW-0082, case ``eco_hold_cells_free.sed``), and the hold cells are now kept as
+they are. Five swaps (two output buffers, an inverter and an AO21 on the CRC and register paths, a buffer in the
+logger) took setup at SS in ``rate64`` from -15.3 to +12.8 ps (TNS 0) on a new extraction; hold at FF stayed at
++1.9 ps. ``build/flow_i/reports/eco.txt`` lists the swaps.
+
+**Final layout.** Fill, the final database, DEF and netlist, and the GDS (``make finish FLOW_DIR=build/flow_i``).
+``final.png`` is the stage's picture (``build/flow_i/reports/final.png``, scaled to 560 pixels by ImageMagick's
+``convert -resize 560x -colors 64``): the stream wires on M6 across the centre band and the macro channels' M5
+and M7 wires over the macros.
