@@ -21,6 +21,7 @@ backend-4d    in global route    +88.3 (tree) 0.0 (tree)   +1.5 (tree) 53 (GR)  
 backend-4e    in global route    +91.4 (tree) 0.0 (tree)   +4.3 (tree) 42 (GR)    \-   225.0 x 270.0 um, 78,349 cells
 backend-4g    global route       -15.4 (GR)   -19.1 (GR)   -47.3 (GR)  0          \-   225.0 x 270.0 um
 backend-4h    in detailed route  -8.3 (GR)    -10.8 (GR)   -26.6 (GR)  0          101  225.0 x 270.0 um
+backend-4i    GDS                +11.4 (ECO)  0.0 (ECO)    +1.9 (ECO)  0          0    225.0 x 270.0 um, 71,639 cells
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -33,7 +34,9 @@ Those of backend-2 and backend-3 are what the flow's route had left after its la
 the total after 50 rounds, and for 4e the report's sum after 30, when it was stopped. Backend-4g and 4h route
 backend-4e's database and their figures are on the global route's parasitics after the stage's repairs (``(GR)``).
 The DRC column of backend-4h is the detailed router's violation count after its 31st round, when the run was
-stopped by the session's end. Their timing columns are from the tree stage, with placement
+stopped by the session's end. Backend-4i's timing is on the extraction of its final layout after the ECO stage
+(``(ECO)``), its DRC column the detailed router's count at the end, and its cells those of the final layout without
+fill and taps, as the placement check counts them. The other runs' timing columns are from the tree stage, with placement
 parasitics.
 
 Records:

@@ -157,12 +157,16 @@ extraction, where earlier runs had gained 20 to 45 ps at this step. The setup mi
 **ECO.** The first ECO stage repaired setup with the resizer's full move set (one buffer removed, four Vt swaps,
 +12.8 ps on its estimate), but its detailed route of the routed block grew past the machine's 47 GB within its
 first round and was killed, at 14 threads and again at 8 (49 GB each time; the first detailed route had peaked at
-42.6 GB). The stage now swaps Vt alone, which keeps every outline and pin, so the wires stay and nothing is routed
-again. Left free, the resizer also took a BUFx4 for a faster HB4xp67, which shares the outline but not the pins;
-the stage's guard stopped on it (FLW-0082, case ``eco_hold_cells_free.sed``), and the hold cells are now kept as
-they are. Five swaps (two output buffers, an inverter and an AO21 on the CRC and register paths, a buffer in the
-logger) took setup at SS in ``rate64`` from -15.3 to +12.8 ps (TNS 0) on a new extraction; hold at FF stayed at
-+1.9 ps. ``build/flow_i/reports/eco.txt`` lists the swaps.
+42.6 GB). The stage now swaps Vt alone, which keeps every outline and pin, so nothing needs routing again. Left
+free, the resizer also took a BUFx4 for a faster HB4xp67, which shares the outline but not the pins; the stage's
+guard stopped on it (FLW-0082, case ``eco_hold_cells_free.sed``), and the hold cells are now kept as they are.
+The next final layout had setup at +12.8 ps, but sign-off's lvs found 12 open nets and its parasitics check 12
+nets without parasitics: the router's callback on each swap had destroyed the wires of the swapped cells' nets.
+The stage now detaches every wire during the repair and attaches it again after, and stops if a routed net has
+lost its wires (FLW-0083, seen with the wires left attached, case ``eco_wires_attached.sed``). Six swaps (two
+output buffers of ``evt_mask``, an inverter and an AO21 on the checker and register paths, two buffers in the
+logger and on a long wire) take setup at SS in ``rate64`` from -15.3 to +11.4 ps (TNS 0) on a new extraction;
+hold at FF stays at +1.9 ps. ``build/flow_i/reports/eco.txt`` lists the swaps.
 
 **Final layout.** Fill, the final database, DEF and netlist, and the GDS (``make finish FLOW_DIR=build/flow_i``).
 ``final.png`` is the stage's picture (``build/flow_i/reports/final.png``, scaled to 560 pixels by ImageMagick's
