@@ -172,3 +172,15 @@ hold at FF stays at +1.9 ps. ``build/flow_i/reports/eco.txt`` lists the swaps.
 ``final.png`` is the stage's picture (``build/flow_i/reports/final.png``, scaled to 560 pixels by ImageMagick's
 ``convert -resize 560x -colors 64``): the stream wires on M6 across the centre band and the macro channels' M5
 and M7 wires over the macros.
+
+**Sign-off.** ``signoff run signoff/cte.toml -D flow=build/flow_i --record`` on the final layout, in full, took 37
+minutes; ``signoff_backend_4i.txt`` holds its lines and each mode's worst paths (written by
+``flow/signoff_excerpt.py``). Verdict SIGNOFF FAIL: 25 checks passed, and slack (hold in ``shift``), clocks (the
+clock switch's flops on the ports, APB clock slew at TT) and electrical (slew at the builder's clock-gate enables,
+unbuffered clock and scan ports) failed. The clocks check's misses were not in ``signoff/pending`` at that run and
+were added after it. Worst setup +9.6 ps at ``evt_mask[3]`` (SS, ``rate64``); static drop 1.68% on VDD and 1.57%
+on VSS at the workload's 134.3 mW; routing, drc (125 of 621 windows), lvs and gate-level simulation (24 runs) clean.
+The project's own checks on the same database (``make check-clock-tree`` and the rest of ``make signoff``'s list,
+with ``FLOW_DIR=build/flow_i``): all passed but the placement check on the final layout, which finds 5 cells in the
+macro channels' blockages. Skew 39.0 ps and insertion 201.1 ps from ``lclk_hi`` at SS on the extraction (201.3 ps
+from ``lclk_lo``), where the tree stage's estimate on placement parasitics had given about 330 ps on backend-4e.

@@ -7,66 +7,73 @@ a bit-flip injector), checks every flit that comes back against a 128-flit histo
 comparator, drives replay requests and a return timer, and logs what failed. It is one flat ASAP7 block, `cte`, of
 about 62,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s).
 
-<img src="runs/placed.png" alt="placed cte" width="320">
+<img src="runs/final.png" alt="final layout of cte" width="320">
 
 ## Status
 
-The block is not signed off. Its global route is clear of overflow for the first time; its first detailed route
-was stopped at 101 violations after 31 rounds, and no GDS or full `signoff run` of it exists yet. The figures below come from the flow of commit
-28a28cd: placement and tree from run backend-4e (`build/flow_e`), the global route from backend-4h, which routes
-backend-4e's database with the committed global-route stage (`build/flow_h`), except where another run is named.
+The block is not signed off. Its first full pass reached GDS: backend-4i (`build/flow_i`, the flow of commit
+43f73c4) routed with no violations, and `signoff run signoff/cte.toml -D flow=build/flow_i` ran in full on its final
+layout in all three modes at the slow and fast corners (verdict SIGNOFF FAIL: slack, clocks and electrical failed, and the clocks check's misses were not yet in `signoff/pending`; they are now). The misses stand in `signoff/pending`
+with their figures. The figures below are from that run and that flow, except where another run is named
+(`runs/backend_fourth.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | sustained rate (`FIGURE flits_per_kcycle`) | at least 250 | 250 | bench `workload` |
 | pass-through latency (`FIGURE passthrough_cycles`) | at most 3 | 3 | bench `workload` |
 | verdict latency (`FIGURE verdict_cycles`) | at most 6 | 5 | bench `workload` |
-| cells | about 50,000 | 61,704 after synthesis (`NUM_GEN` 2) | backend-4e |
-| starting utilization | 56% | 56.16% | backend-4e, placement check |
-| outline height / width | 1.2 | 1.1999 (225.0 x 270.0 um) | backend-4e |
-| setup at SS, `rate64`, placed | within about 5% (-50 ps) | +101.8 ps (TNS 0) | backend-4e |
-| setup and hold after the tree, `rate64` | not negative | +91.4 ps, +4.3 ps (placement parasitics) | backend-4e |
-| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 62.3 ps / 332.2 ps | backend-4e, `make check-clock-tree` |
-| SLVT share | at most 35% | 24.3% of cells with taps (after the tree) | backend-4e |
-| global route overflow | none | 0 after 25 rip-up rounds | backend-4h |
-| setup and hold on the global route, `rate64` | not negative | -8.3 ps, -26.6 ps (TNS -10.8, -161.1 ps) | backend-4h |
+| cells | about 50,000 | 61,704 after synthesis (`NUM_GEN` 2); 71,639 in the final layout without fill and taps | backend-4i |
+| starting utilization | 56% | 56.16% | backend-4i, placement check |
+| outline height / width | 1.2 | 1.1999 (225.0 x 270.0 um) | backend-4i |
+| global route overflow | none | 0 after 26 rip-up rounds | backend-4i |
+| detailed route violations | none | 0 after 9 rounds | backend-4i |
+| setup at SS, `rate64`, own extraction | not negative | +11.4 ps after the ECO's six Vt swaps (-15.3 ps before) | backend-4i |
+| hold at FF, `rate64`, own extraction | not negative | +1.9 ps | backend-4i |
+| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 39.0 ps / 201.1 ps (extracted) | backend-4i, `make check-clock-tree` |
+| SLVT share | at most 35% | 26.6% of cells without fill and taps | backend-4i, placement check |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
-| static IR drop | at most 3% per rail | 2.5% VDD, 2.4% VSS (estimate on a trial database) | power grid section of the specification |
+| static IR drop | at most 3% per rail | 1.68% VDD, 1.57% VSS at the workload's 134.3 mW | backend-4i, sign-off `ir` |
 | rate switch: eight changes, whole pulses, no miscompare | pass | pass | `make test-rate-switch` |
+
+Sign-off of backend-4i (`runs/signoff_backend_4i.txt`, with each mode's worst paths): 25 checks passed (lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+power, ir, drc, lvs, corners, parasitics, constrained, exceptions, sdc, goals); slack, clocks and electrical failed;
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge (record wrote `runs/signoff.csv`). Its
+worst setup is +9.6 ps at the output `evt_mask[3]` (SS, `rate64`), its worst hold in the rate modes +1.9 ps at FF.
+The drc check ran the kit's deck on 125 of the die's 621 windows, and the lvs check traced metal and vias to the
+cells' pins, since the kit has no LVS deck; the SRAMs are black boxes in both.
 
 Closed: the specification, interface and review table; the Murphi models; the full RTL with `NUM_GEN` set from the
 first synthesis, frozen at commit 31adf88 (a later change needs a reason from a report, a review or a failing test);
 the testbench (12 runs, all passing, 100% of lines and branches, mutants and coverage in CI); a formal proof of the
-counters' saturation flags, in CI; the constraints of the three modes, which pass `signoff --early` on the placed
-database; the flow through the clock tree, shift-mode hold repair and a global route without overflow, on a
-floorplan whose lower tables stand upside down; clock skew and insertion inside their limits on backend-4e's tree;
-the own checks for scan shift, four-state reset, the reset sweep across a high phase of `lclk_hi`, skew and
-insertion, the SLVT share, utilization, pin sides and macro orientation, all run by `make signoff`. Sign-off's size,
-structure, crossings, equivalence and RTL checks passed on backend-3's database after its tree and were not run on
-backend-4's; its gate-level simulation last passed on the database of backend-1's rebuilt tree (24 of 24 runs).
+counters' saturation flags, in CI; the constraints of the three modes; the flow from synthesis to GDS, with an ECO
+stage that repairs setup by Vt swaps on the routed layout; the pins clear of the power straps, which the placement
+check holds; the own checks for scan shift, four-state reset, the reset sweep across a high phase of `lclk_hi`, skew
+and insertion, the SLVT share, utilization, pin sides and macro orientation, all run by `make signoff`, with the
+placement and flow checks' bad cases in CI.
 
 Open:
 
-- Detailed route, fill and GDS: the detailed route of backend-4h's database fell from 43,715 violations to about
-  100 and was stopped after 31 rounds, so no full `signoff run` exists and `signoff/pending` is not written yet.
-- The M6 stream pins sit under the VDD and VSS M6 straps at the die's west and east edges: the pin stage counts
-  the strap offset from the die's corner to the strap's edge, where the power grid counts it from the core's
-  corner to the first strap's centre. The detailed router's last 126 violations are those shorts and spacing
-  faults. No placement check compares pins with straps yet. Fixing the count moves every M6 pin, so it needs a new
-  run from pin placement (`runs/backend_fourth.rst`).
-- Timing on the global route: setup misses by 8.3 ps at the event outputs `evt_mask[7]` and `evt_seq[0]`, and hold
-  by 26.6 ps at the upper flip-mask table's write data, after the stage's repairs and their incremental route. Each
-  repair met its margin on its own estimate. They wait for the detailed route's extraction and an ECO stage.
+- Slew: 758 pins over the limit at SS in every mode, worst 2.32 ns at the builder's clock-gate enables (limit
+  0.32 ns), behind a chain of the global route's slew buffers. The flow checks no slew after the global route.
+- Port buffers: `lclk_hi`, `lclk_lo`, `scan_clk` and five `scan_in` bits meet logic with no buffer.
+- Clocks: `lclk_hi` and `lclk_lo` each drive the clock switch's eight own flops with no tree between, and the clock
+  slew at TT reaches 118.3 ps at the APB reset synchronizer (limit 60 ps, 26 of 11,649 clock pins over).
+- Hold in shift mode misses by 47.9 ps at SS and 35.7 ps at FF (768 endpoints at FF), from `scan_in` and along the
+  chains; the flow repairs shift-mode hold only after the tree, on placement parasitics.
+- The placement check on the final layout finds 5 cells in the macro channels' blockages, put there by the
+  legaliser after the global route's repairs.
+- The ECO stage swaps Vt only. Its first form, with buffers and a detailed route of the routed block, needed more
+  than the machine's 47 GB and was killed at 14 and at 8 threads; it destroyed the swapped cells' wires until it
+  detached them during the repair. A hold miss after the route has no repair.
+- Setup read 23.3 ps worse on the extraction than on the global route (+8.0 to -15.3 ps), where earlier trials
+  had gained 20 to 45 ps.
 - The static drop is met only with bumps at a 64.8 um pitch over the block, half the usual pitch. Chip integration
-  must give the block that pattern. The figure is an estimate from a trial database; sign-off's power and ir checks
-  need the routed database.
+  must give the block that pattern.
 - Size: 61,704 cells against about 50,000, because every unit but the CRC trees is larger than planned.
-- Clock insertion moves with the placement: 332.2 ps on backend-4e's tree, 356.8 ps on backend-4a's and 354.9 ps
-  on backend-3's, against 350 ps. It has no margin that the flow holds.
 - The register block's staging word is the write data of all four tables, so each of its 512 bits crosses into both
-  table channels; the last overflow of every route before backend-4f lay where those wires and `flip_word` turn
-  west at the east channel's foot.
+  table channels; that is where the global route's overflow gathered before backend-4f.
 - One control mutant survives the bench: a counter's saturation flag, which shows only after about 2^32 events. The
   formal check `make test-logger-saturation` catches it, but its counterexample starts from a power-up value of the
   shared incrementer's register, which has no reset, rather than from 2^32 counted events.
@@ -76,7 +83,9 @@ Open:
 - The rate modes drop the hold check at the scan flops' SI pins with sign-off's equivalence check as the proof,
   not a bench assertion. The tree stage's settings were tuned on few placements, its cloned gates (ICGx8DC) are set
   by master swap outside the flow's dont-use list, and the stage and the clock check each carry a copy of the same
-  arrival procedure.
+  arrival procedure. The ECO stage repeats the detailed-route stage's
+  extraction steps, which stay in that stage so that its database keeps its hash.
+- The ECO guards' bad cases (`tests/cases/eco_*.sed`) need a routed database and run by hand, not in CI.
 
 ## Running it
 
