@@ -15,7 +15,8 @@ The block is not signed off. Its first full pass reached GDS: backend-4i (`build
 43f73c4) routed with no violations, and `signoff run signoff/cte.toml -D flow=build/flow_i` ran in full on its final
 layout in all three modes at the slow and fast corners (verdict SIGNOFF FAIL: slack, clocks and electrical failed, and the clocks check's misses were not yet in `signoff/pending`; they are now). The misses stand in `signoff/pending`
 with their figures. The figures below are from that run and that flow, except where another run is named
-(`runs/backend_fourth.rst`).
+(`runs/backend_fourth.rst`). Backend-4i ran on 8 threads but for its detailed route (`THREADS=14`, 42.6 GB at its
+peak), so `make signoff` at the default 8 threads repeats it only up to the global route.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -95,7 +96,7 @@ Open:
 | `make model` | the Murphi models of the replay and window rules (about six minutes, outside CI) |
 | `make place` | ORFS synthesis, then the project's Tcl stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
-| `make finish` | the flow on through the clock tree, shift-mode hold repair, global and detailed routing, fill and the GDS |
+| `make finish` | the flow on through the clock tree, shift-mode hold repair, global and detailed routing, the timing ECO by Vt swaps, fill and the GDS |
 | `make signoff` | the flow to GDS, the full `signoff run`, then every own check on the final database (hours, outside CI) |
 
 Every flow target takes `FLOW_DIR=build/NAME` to build in another folder, and `make signoff` then judges that
