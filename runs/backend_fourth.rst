@@ -178,7 +178,8 @@ minutes; ``signoff_backend_4i.txt`` holds its lines and each mode's worst paths 
 ``flow/signoff_excerpt.py``). Verdict SIGNOFF FAIL: 25 checks passed, and slack (hold in ``shift``), clocks (the
 clock switch's flops on the ports, APB clock slew at TT) and electrical (slew at the builder's clock-gate enables,
 unbuffered clock and scan ports) failed. The clocks check's misses were not in ``signoff/pending`` at that run and
-were added after it. Worst setup +9.6 ps at ``evt_mask[3]`` (SS, ``rate64``); static drop 1.68% on VDD and 1.57%
+were added after it; a run of those three checks alone (``--only clocks,slack,electrical``) then read all three
+OPEN, with every failed item under a pending row. Worst setup +9.6 ps at ``evt_mask[3]`` (SS, ``rate64``); static drop 1.68% on VDD and 1.57%
 on VSS at the workload's 134.3 mW; routing, drc (125 of 621 windows), lvs and gate-level simulation (24 runs) clean.
 The project's own checks on the same database (``make check-clock-tree`` and the rest of ``make signoff``'s list,
 with ``FLOW_DIR=build/flow_i``): all passed but the placement check on the final layout, which finds 5 cells in the

@@ -13,7 +13,7 @@ about 62,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 The block is not signed off. Its first full pass reached GDS: backend-4i (`build/flow_i`, the flow of commit
 43f73c4) routed with no violations, and `signoff run signoff/cte.toml -D flow=build/flow_i` ran in full on its final
-layout in all three modes at the slow and fast corners (verdict SIGNOFF FAIL: slack, clocks and electrical failed, and the clocks check's misses were not yet in `signoff/pending`; they are now). The misses stand in `signoff/pending`
+layout in all three modes at the slow and fast corners (verdict SIGNOFF FAIL: slack, clocks and electrical failed, and the clocks check's misses were not yet in `signoff/pending`; with them added, `--only clocks,slack,electrical` reads all three OPEN). The misses stand in `signoff/pending`
 with their figures. The figures below are from that run and that flow, except where another run is named
 (`runs/backend_fourth.rst`). Backend-4i ran on 8 threads but for its detailed route (`THREADS=14`, 42.6 GB at its
 peak), so `make signoff` at the default 8 threads repeats it only up to the global route.
