@@ -5,6 +5,7 @@
 CTS_ODB   := $(FLOW_DIR)/9_cts.odb
 SHIFT_ODB := $(FLOW_DIR)/9_2_shift_hold.odb
 GRT_ODB   := $(FLOW_DIR)/10_grt.odb
+GRT_SHIFT_ODB := $(FLOW_DIR)/10_2_grt_shift.odb
 DRT_ODB   := $(FLOW_DIR)/11_drt.odb
 ECO_ODB   := $(FLOW_DIR)/11_2_eco.odb
 FINAL_ODB := $(FLOW_DIR)/final.odb
@@ -33,11 +34,12 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach m,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(m).lef)
 STREAM_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts shift_hold grt drt eco finish check-clock-tree check-clock-tree-cases
+.PHONY: cts shift_hold grt grt_shift drt eco finish check-clock-tree check-clock-tree-cases
 
 cts:    $(CTS_ODB)
 shift_hold: $(SHIFT_ODB)
 grt:    $(GRT_ODB)
+grt_shift: $(GRT_SHIFT_ODB)
 drt:    $(DRT_ODB)
 eco:    $(ECO_ODB)
 finish: $(FINAL_GDS)
@@ -64,16 +66,23 @@ $(STAMPS)/grt.hash: $(STAMPS)/shift_hold.hash FORCE
 $(GRT_ODB): $(STAMPS)/grt.hash | $(SHIFT_ODB)
 	$(call run_stage,flow/grt.tcl,$(SHIFT_ODB),$@,10_grt)
 
+# 10.2 hold repair in shift mode on the global route
+$(STAMPS)/grt_shift.hash: $(STAMPS)/grt.hash FORCE
+	$(call stage_hash,$< $(COMMON_TCL) flow/layer_rc.tcl flow/grt_shift.tcl $(FLOW_SDC_FILES),$(SHIFT_SDC))
+
+$(GRT_SHIFT_ODB): $(STAMPS)/grt_shift.hash | $(GRT_ODB)
+	$(call run_stage,flow/grt_shift.tcl,$(GRT_ODB),$@,10_2_grt_shift)
+
 # 11 detailed route
-$(STAMPS)/drt.hash: $(STAMPS)/grt.hash FORCE
+$(STAMPS)/drt.hash: $(STAMPS)/grt_shift.hash FORCE
 	$(call stage_hash,$< $(COMMON_TCL) flow/drt.tcl,$(DRT_END_ITERATION))
 
 # run_stage with a time limit
-$(DRT_ODB): $(STAMPS)/drt.hash | $(GRT_ODB)
+$(DRT_ODB): $(STAMPS)/drt.hash | $(GRT_SHIFT_ODB)
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)/runtime
 	@echo "stage 11_drt"
 	@start=$$(date +%s); \
-	IN_ODB=$(GRT_ODB) OUT_ODB=$@.tmp $(PEAK_MEMORY) -o $(FLOW_REPORTS)/runtime/11_drt.peak \
+	IN_ODB=$(GRT_SHIFT_ODB) OUT_ODB=$@.tmp $(PEAK_MEMORY) -o $(FLOW_REPORTS)/runtime/11_drt.peak \
 		timeout $(DRT_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) \
 		-log $(FLOW_LOGS)/11_drt.log flow/drt.tcl > $(FLOW_LOGS)/11_drt.out 2>&1 || { \
 		grep -h -E "ERROR|Error" $(FLOW_LOGS)/11_drt.out | tail -5; \

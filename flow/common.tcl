@@ -18,7 +18,7 @@ proc unconditioned_gates {lib} {
   if {![string match *_SEQ_* [file tail $lib]]} {
     return $lib
   }
-  set copy $::env(FLOW_DIR)/libs/[file tail $lib]
+  set copy [regsub {\.gz$} $::env(FLOW_DIR)/libs/[file tail $lib] {}]
   if {[file exists $copy]} {
     return $copy
   }
@@ -37,8 +37,8 @@ proc unconditioned_gates {lib} {
   set channel [open $partial w]
   puts -nonewline $channel $text
   close $channel
-  file rename -force $partial [regsub {\.gz$} $copy {}]
-  return [regsub {\.gz$} $copy {}]
+  file rename -force $partial $copy
+  return $copy
 }
 set slow_libs [lmap lib $slow_libs {unconditioned_gates $lib}]
 set fast_libs [lmap lib $fast_libs {unconditioned_gates $lib}]
@@ -392,6 +392,23 @@ proc port_net {name} {
     $bterm connect $net
   }
   return $net
+}
+
+# overflow total of a global route, from its congestion table
+proc route_overflow {command} {
+  utl::teeStringBegin
+  {*}$command
+  set route_log [utl::teeStringEnd]
+  set overflow -1
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow < 0} {
+    utl::error FLW 60 "no overflow total in the report of '$command'"
+  }
+  return $overflow
 }
 
 proc write_stage {} {

@@ -17,23 +17,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.25
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.10
 
-# overflow total of a global route, from its congestion table
-proc route_overflow {command} {
-  utl::teeStringBegin
-  {*}$command
-  set route_log [utl::teeStringEnd]
-  set overflow -1
-  foreach line [split $route_log "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow < 0} {
-    utl::error FLW 60 "no overflow total in the report of '$command'"
-  }
-  return $overflow
-}
-
 # route
 # Congestion is allowed here so that the stage can report it. It fails below
 # when any overflow is left, before detailed routing is started. A congestion
@@ -66,14 +49,18 @@ set pre_hold [sta::worst_slack -corner fast -min]
 # route met the 320 ps limit on it, and sign-off read 376 pins over at SS on
 # the extraction, up to 415 ps. Design repair here keeps a margin of 25%.
 set slew_margin 25
+# Hold at FF read 5.1 ps worse on the extraction than on this estimate on
+# backend-5a (-6.1 here, -11.2 at sign-off), and 12.4 ps worse here than on the
+# tree stage's placement estimate, so hold is repaired here to a 15 ps margin.
+set hold_margin 15
 repair_electrical 0 -slew_margin $slew_margin
 if {[sta::worst_slack -corner slow -max] < 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
-if {[sta::worst_slack -corner fast -min] < 0} {
+if {[sta::worst_slack -corner fast -min] < $hold_margin} {
   # delay cells for hold, as at the tree stage
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin
 }
 global_route -start_incremental
 legalize -max_displacement {100 100}
@@ -99,6 +86,47 @@ if {$slew > 0 || $capacitance > 0} {
     -congestion_report_file $report_dir/grt_congestion_electrical.rpt]]
   estimate_parasitics -global_routing
 }
+
+# clock drivers sized on the route
+# The tree stage sizes its drivers on the placement estimate, and backend-5a's
+# extraction still read 33 clock pins over the 60 ps limit at SS, worst 103.8
+# ps at a leaf buffer's input whose BUFx12f driver has six loads in a 38 x 21
+# um box: the route runs longer than the estimate's box. Each driver of a
+# clock net whose loads read more than 48 ps on the route takes the next size,
+# up to two steps (the extraction read up to 1.7 times the tree stage's figure).
+set clock_sizes {BUFx12f BUFx16f BUFx24}
+set resized_clock 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  if {$driver == {} || $worst <= 48.0
+      || ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> size vt]} {
+    continue
+  }
+  set index [lsearch -exact $clock_sizes $size]
+  if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
+    set step [expr {$worst > 70.0 && $index < [llength $clock_sizes] - 2 ? 2 : 1}]
+    $driver swapMaster [$db findMaster [lindex $clock_sizes [expr {$index + $step}]]_ASAP7_75t_$vt]
+    incr resized_clock
+  }
+}
+puts "clock drivers upsized on the route: $resized_clock"
 
 # output port buffers
 # Design repair leaves the net from an output's port buffer to its pin alone,
@@ -131,13 +159,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {$resized_ports > 0} {
+if {$resized_ports > 0 || $resized_clock > 0} {
   puts "output port buffers upsized: $resized_ports steps"
   global_route -start_incremental
   legalize -max_displacement {100 100}
   check_legal
   set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $report_dir/grt_congestion_ports.rpt]]
+  estimate_parasitics -global_routing
+}
+
+# hold after the last repairs
+# On backend-5a the design repair's second pass and the port buffers came after
+# the hold repair, and the stage ended at -6.1 ps. Hold is repaired once more
+# here, to the same margin.
+if {[sta::worst_slack -corner fast -min] < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  legalize -max_displacement {100 100}
+  check_legal
+  global_connect
+  set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $report_dir/grt_congestion_hold.rpt]]
   estimate_parasitics -global_routing
 }
 
@@ -148,6 +191,7 @@ set hold_tns [sta::total_negative_slack -corner fast -min]
 
 set report [open $report_dir/grt.txt w]
 puts $report [format "overflow            %8d (before repair %d)" $overflow $first_overflow]
+puts $report [format "clock drivers upsized %6d" $resized_clock]
 puts $report [format "setup WNS at slow   %8.1f ps (before repair %.1f)" $wns $pre_setup]
 puts $report [format "setup TNS at slow   %8.1f ps" $tns]
 puts $report [format "hold WNS at fast    %8.1f ps (before repair %.1f)" $hold $pre_hold]

@@ -3,7 +3,7 @@
 # so the stages are not made again from here.
 
 RC_OUT     ?= $(BUILD)/rc
-RC_GRT_ODB ?= $(FLOW_DIR)/10_grt.odb
+RC_GRT_ODB ?= $(FLOW_DIR)/10_2_grt_shift.odb
 RC_DRT_ODB ?= $(FLOW_DIR)/11_drt.odb
 RC_SPEF    ?= $(FLOW_DIR)/11_drt.spef
 RC_RUN     ?= $(FLOW_DIR)

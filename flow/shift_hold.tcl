@@ -17,7 +17,7 @@ estimate_parasitics -placement
 proc hold_slack {from to} {
   set paths [find_timing_paths -path_delay min -corner fast -from [get_cells $from] -to [get_cells $to]]
   if {[llength $paths] == 0} {
-    utl::error FLW 80 "no hold path from $from to $to in shift mode"
+    utl::error FLW 64 "no hold path from $from to $to in shift mode"
   }
   return [get_property [lindex $paths 0] slack]
 }
@@ -97,9 +97,13 @@ if {$worst > 54.0} {
 puts [format "APB tree driver %s, %.1f ps at its loads" [[$driver getMaster] getName] $worst]
 
 # chains and the rest
-# delay cells for hold, as at the tree stage
+# delay cells for hold, as at the tree stage. The margin is 20 ps: in the rate
+# modes hold at FF read 17.5 ps worse on backend-5a's extraction than on the
+# tree stage's placement estimate (+4.5 there, -6.1 on the global route,
+# -11.2 at sign-off), and the global-route stage repairs shift mode again.
+set hold_margin 20
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
 repair_electrical 1
 legalize
