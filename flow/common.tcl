@@ -411,6 +411,20 @@ proc route_overflow {command} {
   return $overflow
 }
 
+# Repairs on a global route: the router follows the changed nets from before
+# the repairs, and routes them again after legalisation. Returns the overflow.
+proc repair_on_route {repairs congestion_report} {
+  global_route -start_incremental
+  uplevel 1 $repairs
+  legalize -max_displacement {100 100}
+  check_legal
+  global_connect
+  set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $congestion_report]]
+  estimate_parasitics -global_routing
+  return $overflow
+}
+
 proc write_stage {} {
   write_db $::env(OUT_ODB)
 }

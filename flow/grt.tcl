@@ -53,22 +53,17 @@ set slew_margin 25
 # backend-5a (-6.1 here, -11.2 at sign-off), and 12.4 ps worse here than on the
 # tree stage's placement estimate, so hold is repaired here to a 15 ps margin.
 set hold_margin 15
-repair_electrical 0 -slew_margin $slew_margin
-if {[sta::worst_slack -corner slow -max] < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-}
-if {[sta::worst_slack -corner fast -min] < $hold_margin} {
-  # delay cells for hold, as at the tree stage
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin
-}
-global_route -start_incremental
-legalize -max_displacement {100 100}
-check_legal
-global_connect
-set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $report_dir/grt_congestion_repaired.rpt]]
-estimate_parasitics -global_routing
+set overflow [repair_on_route {
+  repair_electrical 0 -slew_margin $slew_margin
+  if {[sta::worst_slack -corner slow -max] < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
+  if {[sta::worst_slack -corner fast -min] < $hold_margin} {
+    # delay cells for hold, as at the tree stage
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin
+  }
+} $report_dir/grt_congestion_repaired.rpt]
 
 # slew after the repairs' reroute
 # Setup and hold repair, legalisation and the reroute left 94 slew misses at SS
@@ -77,14 +72,9 @@ estimate_parasitics -global_routing
 lassign [electrical_misses 0] slew capacitance
 if {$slew > 0 || $capacitance > 0} {
   puts "after the reroute: $slew slew and $capacitance capacitance misses"
-  global_route -start_incremental
-  repair_electrical 0 -slew_margin $slew_margin
-  legalize -max_displacement {100 100}
-  check_legal
-  global_connect
-  set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $report_dir/grt_congestion_electrical.rpt]]
-  estimate_parasitics -global_routing
+  set overflow [repair_on_route {
+    repair_electrical 0 -slew_margin $slew_margin
+  } $report_dir/grt_congestion_electrical.rpt]
 }
 
 # clock drivers sized on the route
@@ -94,94 +84,85 @@ if {$slew > 0 || $capacitance > 0} {
 # um box: the route runs longer than the estimate's box. Each driver of a
 # clock net whose loads read more than 48 ps on the route takes the next size,
 # up to two steps (the extraction read up to 1.7 times the tree stage's figure).
-set clock_sizes {BUFx12f BUFx16f BUFx24}
-set resized_clock 0
-foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK"} {
-    continue
-  }
-  set driver {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# Both sizings go through one incremental route.
+set overflow [repair_on_route {
+  set clock_sizes {BUFx12f BUFx16f BUFx24}
+  set resized_clock 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
       continue
     }
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property $pin $property]
-      if {[string is double -strict $slew]} {
-        set worst [expr {max($worst, $slew)}]
+    set driver {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+    if {$driver == {} || $worst <= 48.0
+        || ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> size vt]} {
+      continue
+    }
+    set index [lsearch -exact $clock_sizes $size]
+    if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
+      set step [expr {$worst > 70.0 && $index < [llength $clock_sizes] - 2 ? 2 : 1}]
+      $driver swapMaster [$db findMaster [lindex $clock_sizes [expr {$index + $step}]]_ASAP7_75t_$vt]
+      incr resized_clock
+    }
+  }
+  puts "clock drivers upsized on the route: $resized_clock"
+
+  # output port buffers
+  # Design repair leaves the net from an output's port buffer to its pin alone,
+  # and a buffer that placement left far from its pin drives that whole wire (two
+  # BUFx2 at 347 and 367 ps on backend-5a, against the cells' 320 ps). Such a
+  # buffer takes the next size until its output is within 290 ps, read as the
+  # slew check reads it, with the test inputs free.
+  set port_sizes {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f}
+  set resized_ports 0
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] != "OUTPUT" || $net == "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|R|SL)$} \
+          [[$buffer getMaster] getName] -> size vt]} {
+        continue
+      }
+      set pin [get_pins "[$buffer getName]/Y"]
+      set index [lsearch -exact $port_sizes $size]
+      while {$index >= 0 && $index < [llength $port_sizes] - 1
+          && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 290.0} {
+        incr index
+        $buffer swapMaster [$db findMaster [lindex $port_sizes $index]_ASAP7_75t_$vt]
+        incr resized_ports
       }
     }
   }
-  if {$driver == {} || $worst <= 48.0
-      || ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> size vt]} {
-    continue
-  }
-  set index [lsearch -exact $clock_sizes $size]
-  if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
-    set step [expr {$worst > 70.0 && $index < [llength $clock_sizes] - 2 ? 2 : 1}]
-    $driver swapMaster [$db findMaster [lindex $clock_sizes [expr {$index + $step}]]_ASAP7_75t_$vt]
-    incr resized_clock
-  }
-}
-puts "clock drivers upsized on the route: $resized_clock"
-
-# output port buffers
-# Design repair leaves the net from an output's port buffer to its pin alone,
-# and a buffer that placement left far from its pin drives that whole wire (two
-# BUFx2 at 347 and 367 ps on backend-5a, against the cells' 320 ps). Such a
-# buffer takes the next size until its output is within 290 ps, read as the
-# slew check reads it, with the test inputs free.
-set port_sizes {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f}
-set resized_ports 0
-unset_case_analysis [get_ports {scan_en test_mode}]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] != "OUTPUT" || $net == "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set buffer [$iterm getInst]
-    if {![$iterm isOutputSignal] || ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|R|SL)$} \
-        [[$buffer getMaster] getName] -> size vt]} {
-      continue
-    }
-    set pin [get_pins "[$buffer getName]/Y"]
-    set index [lsearch -exact $port_sizes $size]
-    while {$index >= 0 && $index < [llength $port_sizes] - 1
-        && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 290.0} {
-      incr index
-      $buffer swapMaster [$db findMaster [lindex $port_sizes $index]_ASAP7_75t_$vt]
-      incr resized_ports
-    }
-  }
-}
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {$resized_ports > 0 || $resized_clock > 0} {
-  puts "output port buffers upsized: $resized_ports steps"
-  global_route -start_incremental
-  legalize -max_displacement {100 100}
-  check_legal
-  set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $report_dir/grt_congestion_ports.rpt]]
-  estimate_parasitics -global_routing
-}
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} $report_dir/grt_congestion_sizes.rpt]
+puts "output port buffers upsized: $resized_ports steps"
 
 # hold after the last repairs
 # On backend-5a the design repair's second pass and the port buffers came after
 # the hold repair, and the stage ended at -6.1 ps. Hold is repaired once more
-# here, to the same margin.
+# here, to the same margin, and design repair follows its delay cells.
 if {[sta::worst_slack -corner fast -min] < $hold_margin} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
-  legalize -max_displacement {100 100}
-  check_legal
-  global_connect
-  set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $report_dir/grt_congestion_hold.rpt]]
-  estimate_parasitics -global_routing
+  set overflow [repair_on_route {
+    repair_timing -hold -hold_margin $hold_margin
+    repair_electrical 0 -slew_margin $slew_margin
+  } $report_dir/grt_congestion_hold.rpt]
 }
 
 set wns [sta::worst_slack -corner slow -max]

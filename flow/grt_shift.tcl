@@ -25,15 +25,11 @@ set pre_hold [sta::worst_slack -corner fast -min]
 set pre_setup [sta::worst_slack -corner slow -max]
 set overflow 0
 if {$pre_hold < $hold_margin} {
-  global_route -start_incremental
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin
-  legalize -max_displacement {100 100}
-  check_legal
-  global_connect
-  set overflow [route_overflow [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $report_dir/grt_shift_congestion.rpt]]
-  estimate_parasitics -global_routing
+  set overflow [repair_on_route {
+    repair_timing -hold -hold_margin $hold_margin
+    repair_electrical 1 -slew_margin 25
+  } $report_dir/grt_shift_congestion.rpt]
 }
 
 set hold [sta::worst_slack -corner fast -min]
