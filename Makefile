@@ -51,7 +51,7 @@ early: $(PLACED_ODB)
 # Each check runs even when one before it fails, and the target fails at the end if any did.
 SIGNOFF_OWN := check-clock-tree check-final test-scan-flush test-gate-xprop test-reset-sweep test-gate-cases \
 	test-rate-switch test-xprop check-clock-tree-cases test-logger-saturation test-logger-saturation-case \
-	check-switch-gating check-switch-gating-case views check-views-cases test-logger-count
+	check-switch-gating check-switch-gating-case views check-views-cases test-logger-count check-eco-cases
 signoff: finish
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full || status=1; \

@@ -165,3 +165,25 @@ check-clock-tree-cases: $(CLOCK_CHECK_ODB)
 			echo "$$name: the check passed a bad input"; exit 1; fi; \
 		grep -E "^FAIL|ERROR" $(FLOW_DIR)/check_cases/$$name.log | sed "s/^/$$name: /"; \
 	done
+
+# Bad cases of the ECO stage's guards, on the flow's routed database: each edits the stage as its
+# file says and must stop it with the message named there. They run in a folder of their own, so
+# the flow folder's reports and extraction stay as they are.
+ECO_CASES     := $(wildcard tests/cases/eco_guard_*.sed)
+ECO_CASES_DIR := $(BUILD)/eco_cases
+.PHONY: check-eco-cases
+check-eco-cases:
+	@test -r $(DRT_ODB) && test -r $(FLOW_DIR)/11_drt.spef || { echo "FAIL eco cases: no routed database in $(FLOW_DIR)"; exit 1; }
+	@test -n "$(ECO_CASES)" || { echo "FAIL eco cases: no case in tests/cases"; exit 1; }
+	@status=0; for case in $(ECO_CASES); do \
+		name=$$(basename $$case .sed); dir=$(ECO_CASES_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir/reports; \
+		ln -s $(abspath $(FLOW_DIR))/liberty.tcl $(abspath $(FLOW_DIR))/11_drt.spef $$dir/; \
+		expect=$$(grep -o -m1 'FLW-[0-9]*' $$case); \
+		sed -f $$case flow/eco.tcl > $$dir/eco.tcl; \
+		if cmp -s flow/eco.tcl $$dir/eco.tcl; then echo "FAIL $$name: the case changes nothing"; status=1; continue; fi; \
+		FLOW_DIR=$$dir IN_ODB=$(DRT_ODB) OUT_ODB=$$dir/eco.odb timeout 3600 openroad -no_init -no_splash -exit \
+			-threads $(THREADS) -log $$dir/eco.log $$dir/eco.tcl > $$dir/eco.out 2>&1; \
+		if grep -qF "[ERROR $$expect]" $$dir/eco.log; then \
+			echo "PASS $$name: stopped with $$expect"; \
+		else echo "FAIL $$name: expected $$expect, see $$dir/eco.log"; status=1; fi; \
+	done; exit $$status
