@@ -8,6 +8,7 @@ GRT_ODB   := $(FLOW_DIR)/10_grt.odb
 GRT_SHIFT_ODB := $(FLOW_DIR)/10_2_grt_shift.odb
 DRT_ODB   := $(FLOW_DIR)/11_drt.odb
 ECO_ODB   := $(FLOW_DIR)/11_2_eco.odb
+ECO_SHIFT_ODB := $(FLOW_DIR)/11_3_eco_shift.odb
 FINAL_ODB := $(FLOW_DIR)/final.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
@@ -34,7 +35,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach m,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(m).lef)
 STREAM_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts shift_hold grt grt_shift drt eco finish check-clock-tree check-clock-tree-cases
+.PHONY: cts shift_hold grt grt_shift drt eco eco_shift finish check-clock-tree check-clock-tree-cases
 
 cts:    $(CTS_ODB)
 shift_hold: $(SHIFT_ODB)
@@ -42,6 +43,7 @@ grt:    $(GRT_ODB)
 grt_shift: $(GRT_SHIFT_ODB)
 drt:    $(DRT_ODB)
 eco:    $(ECO_ODB)
+eco_shift: $(ECO_SHIFT_ODB)
 finish: $(FINAL_GDS)
 
 # 9 clock trees and timing repair
@@ -93,7 +95,7 @@ $(DRT_ODB): $(STAMPS)/drt.hash | $(GRT_SHIFT_ODB)
 
 # 11.2 timing ECO on the routed layout by Vt swaps, with the detailed route's time limit
 $(STAMPS)/eco.hash: $(STAMPS)/drt.hash FORCE
-	$(call stage_hash,$< $(COMMON_TCL) flow/eco.tcl $(FLOW_SDC_FILES),$(DONT_USE_CELLS))
+	$(call stage_hash,$< $(COMMON_TCL) flow/eco.tcl flow/vt_swap.tcl $(FLOW_SDC_FILES),$(DONT_USE_CELLS))
 
 $(ECO_ODB): $(STAMPS)/eco.hash | $(DRT_ODB)
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)/runtime
@@ -106,12 +108,19 @@ $(ECO_ODB): $(STAMPS)/eco.hash | $(DRT_ODB)
 	mv -f $@.tmp $@; \
 	echo "11_2_eco $$(( $$(date +%s) - start )) s" > $(FLOW_REPORTS)/runtime/11_2_eco.txt
 
+# 11.3 hold ECO in shift mode by Vt swaps of the cells that only the chains use
+$(STAMPS)/eco_shift.hash: $(STAMPS)/eco.hash FORCE
+	$(call stage_hash,$< $(COMMON_TCL) flow/eco_shift.tcl flow/vt_swap.tcl $(FLOW_SDC_FILES),$(SHIFT_SDC) $(DONT_USE_CELLS))
+
+$(ECO_SHIFT_ODB): $(STAMPS)/eco_shift.hash | $(ECO_ODB)
+	$(call run_stage,flow/eco_shift.tcl,$(ECO_ODB),$@,11_3_eco_shift)
+
 # 12 fill, final database, DEF, GDS and picture
-$(STAMPS)/finish.hash: $(STAMPS)/eco.hash FORCE
+$(STAMPS)/finish.hash: $(STAMPS)/eco_shift.hash FORCE
 	$(call stage_hash,$< $(COMMON_TCL) flow/finish.tcl,$(FILL_CELLS) $(STREAM_LEFS) $(STREAM_GDS))
 
-$(FINAL_ODB): $(STAMPS)/finish.hash | $(ECO_ODB)
-	$(call run_stage,flow/finish.tcl,$(ECO_ODB),$@,12_finish)
+$(FINAL_ODB): $(STAMPS)/finish.hash | $(ECO_SHIFT_ODB)
+	$(call run_stage,flow/finish.tcl,$(ECO_SHIFT_ODB),$@,12_finish)
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

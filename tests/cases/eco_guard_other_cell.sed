@@ -3,7 +3,7 @@
 # (HB4xp67) is swapped for a BUFx4, a cell of the same outline but other pin shapes, as the
 # resizer did on backend-4i. The stage must stop with FLW-0082.
 s/^if {\$pre_setup < 0 || \$pre_hold < \$hold_target} {$/if {1} {/
-/^  foreach {wire net} \$detached {$/i\
+/^  attach_wires \$detached$/i\
   foreach inst [$block getInsts] {\
     if {[string match HB4xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {\
       $inst swapMaster [$db findMaster BUFx4_ASAP7_75t_R]\

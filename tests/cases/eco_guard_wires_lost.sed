@@ -3,4 +3,4 @@
 # not attached again, as when the router's callback destroyed them on backend-4i. The stage must
 # stop with FLW-0083.
 s/^if {\$pre_setup < 0 || \$pre_hold < \$hold_target} {$/if {1} {/
-s/^    odb::dbWire_attach \$wire \$net$/    # not attached again/
+s/^  attach_wires \$detached$/  # not attached again/
