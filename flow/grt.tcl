@@ -27,67 +27,87 @@ pin_access
 set first_overflow [route_overflow [list global_route -congestion_report_file $report_dir/grt_congestion.rpt \
   -congestion_report_iter_step 5 -congestion_iterations 100 -allow_congestion -verbose]]
 
-# timing on the global route
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-check_constraints
-set_propagated_clock [all_clocks]
-set pre_setup [sta::worst_slack -corner slow -max]
-set pre_hold [sta::worst_slack -corner fast -min]
+# Everything after the route runs under one catch: a stage that stops there
+# keeps its route and repairs in 10_grt_failed.odb, as backend-5b's did not
+# when EST-0104 stopped it after 67 minutes of routing.
+if {[catch {
+  # timing on the global route
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  check_constraints
+  set_propagated_clock [all_clocks]
+  set pre_setup [sta::worst_slack -corner slow -max]
+  set pre_hold [sta::worst_slack -corner fast -min]
 
-# repair on the global route's parasitics
-# Slew on the route's long nets, then setup and hold where they miss. Hold at
-# the fast corner reads worse here than on the placement estimate that the
-# tree stage repaired against: -93.5 ps at an SRAM's write data on run
-# backend-4f. repair_design ran for over an hour without finishing its first
-# pass on backend-4a, whose route had not cleared, and took 13 minutes with
-# the hold repair on backend-4f, whose route had. There a buffer that it put on
-# a long net of the upper pattern table found no site within the legaliser's
-# default reach of 27 um (DPL-0036), so the reach is raised to 100 um.
-# The global route's estimate reads less slew than the extraction: backend-5a's
-# route met the 320 ps limit on it, and sign-off read 376 pins over at SS on
-# the extraction, up to 415 ps. Design repair here keeps a margin of 25%.
-set slew_margin 25
-# Hold at FF read 5.1 ps worse on the extraction than on this estimate on
-# backend-5a (-6.1 here, -11.2 at sign-off), and 12.4 ps worse here than on the
-# tree stage's placement estimate, so hold is repaired here to a 15 ps margin.
-set hold_margin 15
-set overflow [repair_on_route {
-  repair_electrical 0 -slew_margin $slew_margin
-  if {[sta::worst_slack -corner slow -max] < 0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-  }
-  if {[sta::worst_slack -corner fast -min] < $hold_margin} {
-    # delay cells for hold, as at the tree stage
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin $hold_margin
-  }
-} $report_dir/grt_congestion_repaired.rpt]
-
-# slew after the repairs' reroute
-# Setup and hold repair, legalisation and the reroute left 94 slew misses at SS
-# on backend-5a (up to 418 ps), so design repair runs once more on the new
-# routes.
-lassign [electrical_misses 0] slew capacitance
-if {$slew > 0 || $capacitance > 0} {
-  puts "after the reroute: $slew slew and $capacitance capacitance misses"
+  # repair on the global route's parasitics
+  # Slew on the route's long nets, then setup and hold where they miss. Hold at
+  # the fast corner reads worse here than on the placement estimate that the
+  # tree stage repaired against: -93.5 ps at an SRAM's write data on run
+  # backend-4f. repair_design ran for over an hour without finishing its first
+  # pass on backend-4a, whose route had not cleared, and took 13 minutes with
+  # the hold repair on backend-4f, whose route had. There a buffer that it put on
+  # a long net of the upper pattern table found no site within the legaliser's
+  # default reach of 27 um (DPL-0036), so the reach is raised to 100 um.
+  # The global route's estimate reads less slew than the extraction: backend-5a's
+  # route met the 320 ps limit on it, and sign-off read 376 pins over at SS on
+  # the extraction, up to 415 ps. Design repair here keeps a margin of 25%.
+  set slew_margin 25
+  # Hold at FF read 5.1 ps worse on the extraction than on this estimate on
+  # backend-5a (-6.1 here, -11.2 at sign-off), and 12.4 ps worse here than on the
+  # tree stage's placement estimate, so hold is repaired here to a 15 ps margin.
+  set hold_margin 15
   set overflow [repair_on_route {
     repair_electrical 0 -slew_margin $slew_margin
-  } $report_dir/grt_congestion_electrical.rpt]
-}
+    if {[sta::worst_slack -corner slow -max] < 0} {
+      repair_timing -setup -setup_margin 5 -repair_tns 100
+    }
+    if {[sta::worst_slack -corner fast -min] < $hold_margin} {
+      # delay cells for hold, as at the tree stage
+      unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+      repair_timing -hold -hold_margin $hold_margin
+    }
+  } $report_dir/grt_congestion_repaired.rpt]
 
-# clock drivers sized on the route
-# The tree stage sizes its drivers on the placement estimate, and backend-5a's
-# extraction still read 33 clock pins over the 60 ps limit at SS, worst 103.8
-# ps at a leaf buffer's input whose BUFx12f driver has six loads in a 38 x 21
-# um box: the route runs longer than the estimate's box. Each driver of a
-# clock net whose loads read more than 48 ps on the route takes the next size,
-# up to two steps (the extraction read up to 1.7 times the tree stage's figure).
-# Both sizings go through one incremental route.
-set overflow [repair_on_route {
+  # slew after the repairs' reroute
+  # Setup and hold repair, legalisation and the reroute left 94 slew misses at SS
+  # on backend-5a (up to 418 ps), so design repair runs once more on the new
+  # routes.
+  lassign [electrical_misses 0] slew capacitance
+  if {$slew > 0 || $capacitance > 0} {
+    puts "after the reroute: $slew slew and $capacitance capacitance misses"
+    set overflow [repair_on_route {
+      repair_electrical 0 -slew_margin $slew_margin
+    } $report_dir/grt_congestion_electrical.rpt]
+  }
+
+  # hold after the design repair's second pass
+  # On backend-5a the design repair's second pass and the port buffers came after
+  # the hold repair, and the stage ended at -6.1 ps. Hold is repaired once more
+  # here, to the same margin, and design repair follows its delay cells.
+  if {[sta::worst_slack -corner fast -min] < $hold_margin} {
+    set overflow [repair_on_route {
+      repair_timing -hold -hold_margin $hold_margin
+      repair_electrical 0 -slew_margin $slew_margin
+    } $report_dir/grt_congestion_hold.rpt]
+  }
+
+  # clock drivers sized on the route
+  # The tree stage sizes its drivers on the placement estimate, and backend-5a's
+  # extraction still read 33 clock pins over the 60 ps limit at SS, worst 103.8
+  # ps at a leaf buffer's input whose BUFx12f driver has six loads in a 38 x 21
+  # um box: the route runs longer than the estimate's box. Each driver of a
+  # clock net whose loads read more than 48 ps on the route takes the next size,
+  # or two sizes above 70 ps (the extraction read up to 1.7 times the tree
+  # stage's figure).
+  # The sizings come last. After a swap of clock drivers outside the resizer,
+  # legalisation and a new estimate, the resizer's next call stops with
+  # EST-0104 (inconsistent parasitics state), whether the swap came before or
+  # inside the incremental route and by swapMaster or replace_cell: backend-5b's
+  # stage stopped so at its last hold repair, and three trials on backend-5a's
+  # route did the same.
   set clock_sizes {BUFx12f BUFx16f BUFx24}
-  set resized_clock 0
+  set clock_swaps {}
   foreach net [$block getNets] {
     if {[$net getSigType] != "CLOCK"} {
       continue
@@ -114,10 +134,10 @@ set overflow [repair_on_route {
     set index [lsearch -exact $clock_sizes $size]
     if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
       set step [expr {$worst > 70.0 && $index < [llength $clock_sizes] - 2 ? 2 : 1}]
-      $driver swapMaster [$db findMaster [lindex $clock_sizes [expr {$index + $step}]]_ASAP7_75t_$vt]
-      incr resized_clock
+      lappend clock_swaps $driver [$db findMaster [lindex $clock_sizes [expr {$index + $step}]]_ASAP7_75t_$vt]
     }
   }
+  set resized_clock [expr {[llength $clock_swaps] / 2}]
   puts "clock drivers upsized on the route: $resized_clock"
 
   # output port buffers
@@ -125,7 +145,8 @@ set overflow [repair_on_route {
   # and a buffer that placement left far from its pin drives that whole wire (two
   # BUFx2 at 347 and 367 ps on backend-5a, against the cells' 320 ps). Such a
   # buffer takes the next size until its output is within 290 ps, read as the
-  # slew check reads it, with the test inputs free.
+  # slew check reads it, with the test inputs free. Each size is read after the
+  # swap, so this runs before the incremental route, as on backend-5a.
   set port_sizes {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f}
   set resized_ports 0
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -151,18 +172,18 @@ set overflow [repair_on_route {
     }
   }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-} $report_dir/grt_congestion_sizes.rpt]
-puts "output port buffers upsized: $resized_ports steps"
 
-# hold after the last repairs
-# On backend-5a the design repair's second pass and the port buffers came after
-# the hold repair, and the stage ended at -6.1 ps. Hold is repaired once more
-# here, to the same margin, and design repair follows its delay cells.
-if {[sta::worst_slack -corner fast -min] < $hold_margin} {
+  # Both sizings are legalised and routed again in one incremental route.
   set overflow [repair_on_route {
-    repair_timing -hold -hold_margin $hold_margin
-    repair_electrical 0 -slew_margin $slew_margin
-  } $report_dir/grt_congestion_hold.rpt]
+    foreach {driver master} $clock_swaps {
+      $driver swapMaster $master
+    }
+  } $report_dir/grt_congestion_sizes.rpt]
+  puts "output port buffers upsized: $resized_ports steps"
+
+} message options]} {
+  write_db $::env(FLOW_DIR)/10_grt_failed.odb
+  return -options $options $message
 }
 
 set wns [sta::worst_slack -corner slow -max]
