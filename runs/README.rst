@@ -23,6 +23,7 @@ backend-4g    global route       -15.4 (GR)   -19.1 (GR)   -47.3 (GR)  0        
 backend-4h    in detailed route  -8.3 (GR)    -10.8 (GR)   -26.6 (GR)  0          101  225.0 x 270.0 um
 backend-4i    GDS                +11.4 (ECO)  0.0 (ECO)    +1.9 (ECO)  0          0    225.0 x 270.0 um, 71,639 cells
 backend-5a    GDS                +11.4 (ECO)  0.0 (ECO)    -11.2 (ECO) 0          0    225.0 x 270.0 um, 72,085 cells
+backend-5b    global route       -87.5 (GR)   -300.5 (GR)  +7.7 (GR)   0          \-   225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -37,7 +38,8 @@ backend-4e's database and their figures are on the global route's parasitics aft
 The DRC column of backend-4h is the detailed router's violation count after its 31st round, when the run was
 stopped by the session's end. Backend-4i's timing is on the extraction of its final layout after the ECO stage
 (``(ECO)``), its DRC column the detailed router's count at the end, and its cells those of the final layout without
-fill and taps, as the placement check counts them. Backend-5a's columns are read the same way. The other runs' timing columns are from the tree stage, with placement
+fill and taps, as the placement check counts them. Backend-5a's columns are read the same way. Backend-5b's are from its failed global-route stage, after its last
+steps (``(GR)``). The other runs' timing columns are from the tree stage, with placement
 parasitics.
 
 Records:
@@ -65,3 +67,6 @@ Records:
   misses behind clock gates that the flow's timing does not see.
 * Closure of the sign-off misses (backend-5a): the clock-tree check's missing parasitics, and the fixes for slew,
   port buffers, clock trees, keep-outs and the trace, with their failed attempts.
+* Second closure pass (backend-5b): shift-mode hold behind the clock gates repaired at placement and on the route,
+  with the margins from backend-5a's layout; hold, slew and clock-driver repair on the route; the ECO stages' hold
+  swaps; the global-route stage that stopped with EST-0104.

@@ -11,16 +11,21 @@ about 72,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-The block is not signed off. Backend-5a (`build/flow_m`, the flow of commit 912aab7, `runs/backend_fifth.rst`) is
-the first pass that fixes the misses of backend-4i at their causes. It routed with no violations, and
-`signoff run signoff/cte.toml -D flow=build/flow_m` on its final layout read SIGNOFF FAIL with 24 checks passed
-and drc, slack, clocks and electrical failed (`runs/signoff_backend_5a.txt`). Every item of clocks passed, and it
-failed only on its two rows in `signoff/pending` that nothing failed under, which are gone now, as is the
-port-buffer row. Each real miss is in `signoff/pending` with its figure. Every stage ran at the Makefile's 8 threads; the detailed route
-took 98 minutes and peaked at 40.6 GB. Its global route was completed from the stage's failed database by the
-stage's two new last steps, run on their own, as the record says. The figures below are from that run, except where
-another is named. Later commits change the flow for the next run and have not been run: the stages time the clock
-gates without the kit's arc condition (commit 52b7700), and the global route repairs slew with a 25% margin.
+The block is not signed off. The figures below are from backend-5a (`build/flow_m`, the flow of commit 912aab7,
+`runs/backend_fifth.rst`), the last run to reach GDS and sign-off, except where another is named. It routed with no
+violations, and `signoff run signoff/cte.toml -D flow=build/flow_m` on its final layout read SIGNOFF FAIL with 24
+checks passed and drc, slack and electrical failed on real misses (`runs/signoff_backend_5a.txt`); clocks failed
+only on two stale pending rows, since removed. Each miss is in `signoff/pending` with its figure. Every stage ran at
+the Makefile's 8 threads; the detailed route took 98 minutes and peaked at 40.6 GB.
+
+Backend-5b (`build/flow_n`, `runs/backend_sixth.rst`) runs the fixes that followed and has not yet reached the
+detailed route: the stages time the clock gates without the kit's arc condition, so shift mode sees the registers
+behind them (10,995 hold cells at a 20 ps margin); the global route repairs slew with a 25% margin, hold at FF to
+15 ps after its last repair, sizes clock drivers on the route, and a new stage repairs shift-mode hold on the route;
+two ECO stages repair hold on the routed layout by Vt swaps (rate modes, then shift mode on the cells that only the
+chains use). Its first global-route stage stopped with EST-0104 after 67 minutes of routing; the second routed
+without overflow and then failed its own check with 5 slew misses and setup at -87.5 ps after its last steps (hold
+sizing, clock-driver sizing), whose cause is open. These changes come from commits 780b214 to eed80d0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,6 +78,10 @@ Open:
 - Clock-pin slew at SS and FF: 33 and 24 pins over 60 ps on the extraction.
 - Output port buffers are where global placement put them; two far from their pins were upsized at the global
   route. Only the new input buffers are placed at their pins.
+- The current flow's global-route stage (backend-5b) routes without overflow but fails its own slew check (5 pins,
+  up to 412 ps) with setup at -87.5 ps after its last hold repair and clock-driver sizing; the cause is open, and
+  no detailed route, ECO or sign-off of the current flow has run. The ECO stages' hold swaps were tried only on
+  backend-5a's routed database (-11.2 to -3.8 ps at FF), outside the flow.
 - No `make signoff` from a clean checkout has been run, and no release note written.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
   staging word's wiring into both table channels, the SI hold exception that rests on the equivalence proof, the
@@ -87,9 +96,10 @@ Open:
 | `make test-logger-count` | the logger's counters counted through 2^32 events at its ports, on the RTL and on the saturation-flag bad case (about 31 minutes each, side by side with `-j 2`, outside CI) |
 | `make place` | ORFS synthesis, then the project's Tcl stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
-| `make finish` | the flow on through the clock tree, shift-mode hold repair, global and detailed routing, the timing ECO by Vt swaps, fill and the GDS |
+| `make finish` | the flow on through the clock tree, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), fill and the GDS |
 | `make signoff` | the flow to GDS, the full `signoff run`, then every own check on the final database, the switch's gating report and the hand-off views (hours, outside CI) |
 | `make views` | the hand-off views of the final layout in `FLOW_DIR/views`: GDS, LEF, a Liberty model per mode at SS and FF, netlists, SPEF, the signed-off SDC of each mode and the pin table `cte_pins.csv`, with the checks of the LEF and of each model against the flat block |
+| `make check-eco-cases` | the ECO stage on the routed database edited by each `tests/cases/eco_guard_*.sed`, which must stop it with the message that the case names (part of `make signoff`) |
 | `make check-switch-gating` | the setup and hold slack of the clock switch's enables, per half at SS and FF, from the sign-off run's timing reports |
 | `make rc-correlation` | the global route's parasitic estimate against the extraction, per net and endpoint, and the layer RC fitted to it (`flow/layer_rc.tcl`) |
 
