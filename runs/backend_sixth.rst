@@ -105,16 +105,29 @@ the first repairs exactly. Then:
 Setup had been +5.0 ps after the first repair. On the stage's failed database (``grt_failed.odb``), read on the
 route's estimate in ``rate64``, the worst paths end in the receive pass-through (``u_rx_pass/edge_data[281]``,
 -88.5 ps; ``edge_data[205]``, -71.1 ps) and at a log SRAM's address (-29.5 ps), and the slew misses reach 412 ps
-at ``u_rx_pass/out_data[120]``. Both came after the first repair's +5.0 ps, in the design repair's second pass, the
-last hold repair (197 cells) or the sizing of 63 clock drivers with its legalisation at up to 100 um; which of them
-was not read before the session's end. Hold at FF met its target only in part (+7.7 ps against a 15 ps margin).
+at ``u_rx_pass/out_data[120]``. The two worst paths are PHY inputs held back by delay cells:
+
+.. code-block:: text
+
+   -88.5 ps  phy_rx_data[281] -> hold23594 HB4xp67 (206 ps) -> hold20857 HB4xp67 (290 ps, 24 um wire)
+             -> input1310 BUFx2 -> u_rx_pass/edge_data[281]/D
+   -71.1 ps  phy_rx_data[205] -> hold22339 (160 ps) -> hold20765 (146 ps) -> hold22340 (181 ps)
+             -> input1226 BUFx2 -> u_rx_pass/edge_data[205]/D
+
+Those paths run from input ports to D pins, which shift mode times as well, and a shift-mode hold repair weighs
+setup only in shift mode, whose clock is slow: it can put hundreds of picoseconds on a path that the rate modes
+need. Setup at SS in ``rate64`` read +70.0 ps after the tree and -232.7 ps at the start of the global route, where
+backend-5a read -131.9 ps, which points at the shift-hold stage's 10,995 cells. Which stage put each of these
+cells in, and whether sign-off's shift mode needs hold at those D pins, was not read before the session's end.
+Hold at FF met its target only in part (+7.7 ps against a 15 ps margin).
 
 What failed or was not checked
 ------------------------------
 
 * Backend-5b has no detailed route, ECO or sign-off; every sign-off figure in the README is still backend-5a's.
-* The global-route stage fails its own slew check, and its setup reads -87.5 ps, after its last steps; the cause
-  among them is open.
+* The global-route stage fails its own slew check, and its setup reads -87.5 ps, after its last steps; the worst
+  paths carry shift-mode delay cells on PHY inputs, and the shift-mode hold repair should be kept off the paths that
+  the rate modes time; not yet done.
 * The hold ECO by Vt swaps was run on backend-5a's routed database outside the flow (a scratch folder), and sign-off
   has not read its result. The shift-mode ECO found 527 chain-only cells there and made 3 swaps, since backend-5a's
   chains had few delay cells.

@@ -24,8 +24,8 @@ behind them (10,995 hold cells at a 20 ps margin); the global route repairs slew
 15 ps after its last repair, sizes clock drivers on the route, and a new stage repairs shift-mode hold on the route;
 two ECO stages repair hold on the routed layout by Vt swaps (rate modes, then shift mode on the cells that only the
 chains use). Its first global-route stage stopped with EST-0104 after 67 minutes of routing; the second routed
-without overflow and then failed its own check with 5 slew misses and setup at -87.5 ps after its last steps (hold
-sizing, clock-driver sizing), whose cause is open. These changes come from commits 780b214 to eed80d0.
+without overflow and then failed its own check with 5 slew misses and setup at -87.5 ps, on PHY inputs that carry
+shift-mode delay cells. These changes come from commits 780b214 to eed80d0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,7 +79,8 @@ Open:
 - Output port buffers are where global placement put them; two far from their pins were upsized at the global
   route. Only the new input buffers are placed at their pins.
 - The current flow's global-route stage (backend-5b) routes without overflow but fails its own slew check (5 pins,
-  up to 412 ps) with setup at -87.5 ps after its last hold repair and clock-driver sizing; the cause is open, and
+  up to 412 ps) with setup at -87.5 ps, on PHY inputs that carry delay cells from a shift-mode hold repair, which
+  weighs setup only in shift mode; keeping that repair off the rate modes' paths is the next fix, and
   no detailed route, ECO or sign-off of the current flow has run. The ECO stages' hold swaps were tried only on
   backend-5a's routed database (-11.2 to -3.8 ps at FF), outside the flow.
 - No `make signoff` from a clean checkout has been run, and no release note written.
