@@ -123,11 +123,14 @@ if {$worst > 54.0} {
 puts [format "APB tree driver %s, %.1f ps at its loads" [[$driver getMaster] getName] $worst]
 
 # chains and the rest
-# delay cells for hold, as at the tree stage. The margin is 20 ps: in the rate
-# modes hold at FF read 17.5 ps worse on backend-5a's extraction than on the
-# tree stage's placement estimate (+4.5 there, -6.1 on the global route,
-# -11.2 at sign-off), and the global-route stage repairs shift mode again.
-set hold_margin 20
+# delay cells for hold, as at the tree stage. The margin is 8 ps: the
+# global-route stage repairs shift mode again on the routes, to 10 ps, and the
+# ECO stage swaps Vt after the detailed route. At 20 ps (backend-5c) this stage
+# put 9,908 delay cells on the chain links, and that run's detailed route
+# left 8,321 violations after four rounds where backend-5a's, without them,
+# left 1,511; at 8 ps, on the same tree, it put 3,383 cells and ended at
+# +6.9 ps.
+set hold_margin 8
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
