@@ -22,7 +22,8 @@ FINAL_SPEF := $(FLOW_DIR)/11_2_eco.spef
 export GRT_SETUP_FLOOR := -20
 
 # Detailed routing stops after this many seconds, or after this iteration if one is set.
-DRT_TIMEOUT ?= 10800
+# Backend-5d's route ran past 3 hours in its 19th round, with 243 violations left after the 18th.
+DRT_TIMEOUT ?= 18000
 export DRT_END_ITERATION ?=
 
 # The filler placer matches each row segment's implant, so every Vt needs its fillers.
