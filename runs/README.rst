@@ -25,6 +25,7 @@ backend-4i    GDS                +11.4 (ECO)  0.0 (ECO)    +1.9 (ECO)  0        
 backend-5a    GDS                +11.4 (ECO)  0.0 (ECO)    -11.2 (ECO) 0          0    225.0 x 270.0 um, 72,085 cells
 backend-5b    global route       -87.5 (GR)   -300.5 (GR)  +7.7 (GR)   0          \-   225.0 x 270.0 um
 backend-5c    in detailed route  +27.2 (GR)   0.0 (GR)     +11.7 (GR)  0          8321 225.0 x 270.0 um
+backend-5d    in detailed route  -2.7 (GR)    -2.7 (GR)    +10.0 (GR)  0          243  225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -42,7 +43,8 @@ stopped by the session's end. Backend-4i's timing is on the extraction of its fi
 fill and taps, as the placement check counts them. Backend-5a's columns are read the same way. Backend-5b's are from its failed global-route stage, after its last
 steps (``(GR)``). Backend-5c's setup and TNS are from its port-hold stage (10_1) on the global route, and its hold
 from its global-route stage, with ``rate64``'s own input delays; its DRC column is the router's count after its fourth round, when it was
-stopped. The other runs' timing columns are from the tree stage, with placement
+stopped. Backend-5d's are read as backend-5c's, its DRC column after the route's 18th round, when the stage ran
+past its time limit. The other runs' timing columns are from the tree stage, with placement
 parasitics.
 
 Records:
@@ -75,3 +77,5 @@ Records:
   swaps; the global-route stage that stopped with EST-0104.
 * Third closure pass (backend-5c): hold at the scan flops' D pins in shift mode, the APB branch's clock, the input
   paths repaired in ``rate64``, the global route's slew left to the next stage, and the slew swaps of the ECO.
+* Fourth closure pass (backend-5d): the shift-hold margin at 8 ps, the global route and its stages, and a
+  detailed route that ran past its time limit, its last violations in the west edge's pin band.

@@ -18,18 +18,20 @@ checks passed and drc, slack and electrical failed on real misses (`runs/signoff
 only on two stale pending rows, since removed. Each miss is in `signoff/pending` with its figure. Every stage ran at
 the Makefile's 8 threads; the detailed route took 98 minutes and peaked at 40.6 GB.
 
-Backend-5b and backend-5c (`build/flow_n`, `runs/backend_sixth.rst`, `runs/backend_seventh.rst`) run the fixes
-that followed and have not yet reached a final layout. The stages time the clock gates without the kit's arc
-condition, so shift mode sees the registers behind them; shift mode now cuts hold at the scan flops' D pins on
-register paths and names the APB branch of `scan_clk` as `scan_apb`; the data inputs' D-pin paths, which shift mode
-reads 11.5 ps worse than `rate64`, are repaired in `rate64` with the inputs 20 ps early, where setup is seen; the
-global route repairs slew with a 25% margin and hold at FF to 15 ps, sizes clock drivers on the route, and the next
-stages repair slew, the input paths and shift-mode hold on the route; the ECO swaps Vt for setup, hold and slew.
-Backend-5c's global route met setup (+25.2 ps at SS) and hold (+11.7 ps at FF) with no overflow after 50 rounds
-(113 minutes), and its route stages left no slew miss (+27.2 ps setup, +7.6 ps shift hold). Its detailed route
-converged far slower than backend-5a's (8,321 violations after four rounds and 113 minutes, against 1,511 after
-79 minutes) and was stopped there, to land; see its record. It is a mixed run: the shift-hold stage and the global route ran at commits
-f8429da and eed80d0, the later stages at 56f63b4.
+Backend-5b, backend-5c and backend-5d (`build/flow_n`, `runs/backend_sixth.rst`, `runs/backend_seventh.rst`,
+`runs/backend_eighth.rst`) run the fixes that followed and have not yet reached a final layout. The stages time the
+clock gates without the kit's arc condition, so shift mode sees the registers behind them; shift mode cuts hold at
+the scan flops' D pins on register paths and names the APB branch of `scan_clk` as `scan_apb`; the data inputs'
+D-pin paths, which shift mode reads 11.5 ps worse than `rate64`, are repaired in `rate64` with the inputs 20 ps
+early, where setup is seen; the global route repairs slew with a 25% margin and hold at FF to 15 ps, sizes clock
+drivers on the route, and the next stages repair slew, the input paths and shift-mode hold on the route; the ECO
+swaps Vt for setup, hold and slew. Backend-5d (the flow of commit 8e9ef5b from the shift-hold stage on, backend-5b's
+databases before it) repaired shift-mode hold at placement to 8 ps in place of 20, with 3,383 delay cells in place
+of 9,908, and on the route with 969 more. Its global route had no overflow after 36 rounds (108 minutes) and its
+route stages ended at -2.7 ps of setup at SS (one SRAM address pin), +10.8 ps of hold at FF, +5.2 ps in shift and
+no slew miss. Its detailed route ran past the stage's 3-hour limit in its 19th round, with 243 violations left after
+the 18th, most of them within 10 um of the west edge's pin band, which is about 90% filled with cells; the limit is
+now 5 hours.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,9 +84,10 @@ Open:
 - Clock-pin slew at SS and FF: 33 and 24 pins over 60 ps on the extraction.
 - Output port buffers are where global placement put them; two far from their pins were upsized at the global
   route. Only the new input buffers are placed at their pins.
-- The current flow has no final layout: backend-5c's detailed route did not finish (above), and a clean
-  checkout of one commit has not run through it. The shift-hold stage places about 9,900 delay cells on the chain
-  links at its 20 ps margin, which slows both routes. The ECO stages' swaps were tried only on backend-5a's routed
+- The current flow has no final layout: backend-5d's detailed route ran past its time limit (above), and a clean
+  checkout of one commit has not run through it. The west edge's pin band (0 to 12 um, 108 to 156 um) holds about
+  89% cells on the database that the router read, 708 of them hold cells, against 81 to 85% on backend-5a's; its
+  last violations stand there. The ECO stages' swaps were tried only on backend-5a's routed
   database (hold -11.2 to -3.8 ps at FF; slew 378 to 231 pins over), outside the flow.
 - No `make signoff` from a clean checkout has been run, and no release note written.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
