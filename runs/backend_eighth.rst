@@ -83,7 +83,7 @@ memory was 41.9 GB, in round 1.
 
 The stage ran past its time limit of 10,800 s in round 19 and was stopped there, with 243 violations after round
 18; the router writes no database before its end, so backend-5d has no routed database, ECO, GDS or sign-off. The
-limit is now 18,000 s (commit after 8e9ef5b).
+limit is now 18,000 s (commit a09130d).
 
 Of the 708 hold cells within 12 um of the west edge between y = 108 and 156 um, 311 sit on the input ports' own
 nets, ahead of their input buffers (in that band, the link layer's transmit inputs and ``ll_rx_ready``), 13
