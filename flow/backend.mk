@@ -70,17 +70,16 @@ $(STAMPS)/grt.hash: $(STAMPS)/shift_hold.hash FORCE
 $(GRT_ODB): $(STAMPS)/grt.hash | $(SHIFT_ODB)
 	$(call run_stage,flow/grt.tcl,$(SHIFT_ODB),$@,10_grt)
 
-# 10.1 the west edge's pin band spread (flow/pin_band.tcl), then hold repair in rate64 on the global
-# route, of the data inputs' paths that shift mode times too
+# 10.1 hold repair in rate64 on the global route, of the data inputs' paths that shift mode times too
 $(STAMPS)/grt_port_hold.hash: $(STAMPS)/grt.hash FORCE
-	$(call stage_hash,$< $(COMMON_TCL) flow/layer_rc.tcl flow/port_hold.tcl flow/pin_band.tcl flow/grt_port_hold.tcl $(FLOW_SDC_FILES),)
+	$(call stage_hash,$< $(COMMON_TCL) flow/layer_rc.tcl flow/port_hold.tcl flow/grt_port_hold.tcl $(FLOW_SDC_FILES),)
 
 $(GRT_PORT_ODB): $(STAMPS)/grt_port_hold.hash | $(GRT_ODB)
 	$(call run_stage,flow/grt_port_hold.tcl,$(GRT_ODB),$@,10_1_grt_port_hold)
 
 # 10.2 hold repair in shift mode on the global route
 $(STAMPS)/grt_shift.hash: $(STAMPS)/grt_port_hold.hash FORCE
-	$(call stage_hash,$< $(COMMON_TCL) flow/layer_rc.tcl flow/port_hold.tcl flow/pin_band.tcl flow/grt_shift.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC),$(SHIFT_SDC))
+	$(call stage_hash,$< $(COMMON_TCL) flow/layer_rc.tcl flow/port_hold.tcl flow/grt_shift.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC),$(SHIFT_SDC))
 
 $(GRT_SHIFT_ODB): $(STAMPS)/grt_shift.hash | $(GRT_PORT_ODB)
 	$(call run_stage,flow/grt_shift.tcl,$(GRT_PORT_ODB),$@,10_2_grt_shift)

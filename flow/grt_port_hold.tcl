@@ -4,7 +4,6 @@ source flow/common.tcl
 # layer RC fitted to the extraction
 source flow/layer_rc.tcl
 source flow/port_hold.tcl
-source flow/pin_band.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -24,21 +23,11 @@ set pre_hold [sta::worst_slack -corner fast -min]
 shift_port_hold lclk_hi
 set pre_port_hold [sta::worst_slack -corner fast -min]
 set pre_setup [sta::worst_slack -corner slow -max]
-# The west edge's pin band is spread first (flow/pin_band.tcl), and setup is
-# repaired where the moves cost it: on backend-5d's database after its route
-# stages they took setup at SS from -2.7 to -52.4 ps, and a setup repair to a
-# 5 ps margin brought it to +7.4, with hold and shift-mode hold as they were.
-set overflow [spread_pin_band $report_dir/grt_pin_band_congestion.rpt]
-set spread_setup [sta::worst_slack -corner slow -max]
-if {$overflow == 0 && $spread_setup < 0} {
-  set overflow [repair_on_route {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-  } $report_dir/grt_pin_band_setup_congestion.rpt]
-}
 # The stage also repairs the slew that the global-route stage leaves after its
 # last sizings (flow/grt.tcl). The incremental route moves hold again (-7.1 ps
 # after a repair to 10 ps on backend-5a's route), so a second pass follows a
 # miss of either.
+set overflow 0
 set passes 0
 set pre_slew [lindex [electrical_misses 0] 0]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -65,9 +54,7 @@ puts $report [format "slew misses before  %8d" $pre_slew]
 puts $report [format "hold WNS at fast    %8.1f ps with the inputs %.0f ps early (before repair %.1f)" \
   $port_hold $port_hold_offset $pre_port_hold]
 puts $report [format "hold WNS at fast    %8.1f ps (before repair %.1f)" $hold $pre_hold]
-puts $report [format "pin band cells      %8d padded by %d sites" [llength [pin_band_cells]] $pin_band_padding]
-puts $report [format "setup WNS at slow   %8.1f ps (before repair %.1f, after the pin band's spread %.1f)" \
-  $setup $pre_setup $spread_setup]
+puts $report [format "setup WNS at slow   %8.1f ps (before repair %.1f)" $setup $pre_setup]
 puts $report [format "setup TNS at slow   %8.1f ps" $tns]
 check_electrical grt_port_hold 0 $report
 close $report

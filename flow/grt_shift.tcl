@@ -4,7 +4,6 @@ source flow/common.tcl
 # layer RC fitted to the extraction
 source flow/layer_rc.tcl
 source flow/port_hold.tcl
-source flow/pin_band.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -29,9 +28,6 @@ set pre_hold [sta::worst_slack -corner fast -min]
 set pre_setup [sta::worst_slack -corner slow -max]
 set overflow 0
 if {$pre_hold < $hold_margin} {
-  # The rate-mode stage spread the west edge's pin band; its cells keep their
-  # padding here, so that the new delay cells do not fill it again.
-  pad_pin_band
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set overflow [repair_on_route {
     repair_timing -hold -hold_margin $hold_margin
