@@ -63,7 +63,8 @@ signoff: finish
 
 # placed checks on the final layout, SLVT share included
 check-final: $(FINAL_ODB)
-	$(MAKE) --no-print-directory check-placement PLACEMENT_CHECK_ODB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory check-placement PLACEMENT_CHECK_ODB=$(FINAL_ODB) \
+		SCAN_ORDER_FILE=$(FLOW_REPORTS)/scan_chains_reordered.txt
 
 ci: bench test-bench-cases test-model test-sram test-crc test-clk-switch test-xprop test-rate-switch \
 	test-logger-saturation test-logger-saturation-case place check-placement check-placement-cases check-flow-cases early

@@ -214,6 +214,13 @@ the rate modes (``scan_clk`` enters the core tree by a longer path, under 5% OCV
 see the rate modes' setup: with the D checks, it put up to 500 ps at SS of delay cells on PHY inputs that
 ``rate64`` needs (backend-5b's global route read -87.5 ps there). So the rate-mode hold repairs on the global route
 and the ECO take those paths with the inputs changing 20 ps early, and the shift-mode repairs leave them alone.
+
+The chains are stitched by place after global placement, in eight strips from west to east, each run down the west
+half of its strip and back up the east half. After the clock tree each run between lockup latches is ordered again by
+clock net, the nets in the order in which the stitch meets them, so that consecutive flops share a leaf buffer or a
+clock gate wherever they can: a link within one clock net needs no delay cell for shift-mode hold, and nearly half
+of the links between nets did (backend-5d). Synchronizers stay whole and in stage order, and the last flop of each
+run keeps its place, so the lockup latches, the chain lengths and the ports are as stitched.
 Capture, with ``scan_en`` low, is not one of the three modes, and its register paths are not timed.
 
 In ``shift`` the APB branch of ``scan_clk``, from the APB clock mux, is a generated clock of its own,

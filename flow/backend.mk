@@ -3,6 +3,7 @@
 # its scripts and settings with the stamp of the stage before it, as flow.mk does.
 
 CTS_ODB   := $(FLOW_DIR)/9_cts.odb
+REORDER_ODB := $(FLOW_DIR)/9_1_scan_reorder.odb
 SHIFT_ODB := $(FLOW_DIR)/9_2_shift_hold.odb
 GRT_ODB   := $(FLOW_DIR)/10_grt.odb
 GRT_PORT_ODB := $(FLOW_DIR)/10_1_grt_port_hold.odb
@@ -37,9 +38,10 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach m,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(m).lef)
 STREAM_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts shift_hold grt grt_shift drt eco eco_shift finish check-clock-tree check-clock-tree-cases
+.PHONY: cts scan_reorder shift_hold grt grt_shift drt eco eco_shift finish check-clock-tree check-clock-tree-cases
 
 cts:    $(CTS_ODB)
+scan_reorder: $(REORDER_ODB)
 shift_hold: $(SHIFT_ODB)
 grt:    $(GRT_ODB)
 grt_shift: $(GRT_SHIFT_ODB)
@@ -55,13 +57,20 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(CTS_ODB): $(STAMPS)/cts.hash | $(PLACED_ODB)
 	$(call run_stage,flow/cts.tcl,$(PLACED_ODB),$@,9_cts)
 
+# 9.1 scan chains ordered by clock net, with design and setup repair in rate64
+$(STAMPS)/scan_reorder.hash: $(STAMPS)/cts.hash FORCE
+	$(call stage_hash,$< $(COMMON_TCL) flow/layer_rc.tcl flow/scan_reorder.tcl $(FLOW_SDC_FILES),$(DONT_USE_CELLS))
+
+$(REORDER_ODB): $(STAMPS)/scan_reorder.hash | $(CTS_ODB)
+	$(call run_stage,flow/scan_reorder.tcl,$(CTS_ODB),$@,9_1_scan_reorder)
+
 # 9.2 hold repair in shift mode
 export SHIFT_SDC := $(SHIFT_SDC_FILE)
-$(STAMPS)/shift_hold.hash: $(STAMPS)/cts.hash FORCE
+$(STAMPS)/shift_hold.hash: $(STAMPS)/scan_reorder.hash FORCE
 	$(call stage_hash,$< $(COMMON_TCL) flow/layer_rc.tcl flow/port_hold.tcl flow/shift_hold.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC),$(SHIFT_SDC))
 
-$(SHIFT_ODB): $(STAMPS)/shift_hold.hash | $(CTS_ODB)
-	$(call run_stage,flow/shift_hold.tcl,$(CTS_ODB),$@,9_2_shift_hold)
+$(SHIFT_ODB): $(STAMPS)/shift_hold.hash | $(REORDER_ODB)
+	$(call run_stage,flow/shift_hold.tcl,$(REORDER_ODB),$@,9_2_shift_hold)
 
 # 10 global route
 $(STAMPS)/grt.hash: $(STAMPS)/shift_hold.hash FORCE

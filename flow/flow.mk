@@ -219,7 +219,9 @@ congestion: $(PLACED_ODB)
 	@grep -E "GRT-0096|GRT-0018|Total|overflow" $(FLOW_LOGS)/congestion.log | tail -12
 
 # placement check, run on every call
-CHECK_ENV = FLOORPLAN_ODB=$(FLOW_DIR)/2_floorplan.odb SCAN_ORDER=$(FLOW_REPORTS)/scan_chains.txt \
+# The chains' planned order: the stitch's, or after the clock tree the scan-reorder stage's (flow/scan_reorder.tcl).
+SCAN_ORDER_FILE ?= $(FLOW_REPORTS)/scan_chains.txt
+CHECK_ENV = FLOORPLAN_ODB=$(FLOW_DIR)/2_floorplan.odb SCAN_ORDER=$(SCAN_ORDER_FILE) \
 	INSTANCE_MAP=$(FLOW_DIR)/instances_by_module.txt
 PLACEMENT_CHECK_ODB ?= $(PLACED_ODB)
 check-placement: $(PLACEMENT_CHECK_ODB)
