@@ -30,8 +30,19 @@ databases before it) repaired shift-mode hold at placement to 8 ps in place of 2
 of 9,908, and on the route with 969 more. Its global route had no overflow after 36 rounds (108 minutes) and its
 route stages ended at -2.7 ps of setup at SS (one SRAM address pin), +10.8 ps of hold at FF, +5.2 ps in shift and
 no slew miss. Its detailed route ran past the stage's 3-hour limit in its 19th round, with 243 violations left after
-the 18th, most of them within 10 um of the west edge's pin band, which is about 90% filled with cells; the limit is
-now 5 hours.
+the 18th, most of them within 3 um of the west edge in its pin band, which is about 90% filled with cells; the limit is
+now 5 hours. Backend-5e (`runs/backend_ninth.rst`) spread the cells within 6 um of that edge before the route, on
+backend-5d's global route: the strip there fell from 101-108% to 74-93% cells, but the detailed route converged more
+slowly (358 violations after round 16 against 96), with a new spot beside the spread strip, and was stopped; the
+spread is taken back (commit 08f1477). About half of the delay cells at that edge were on scan-chain links, and
+47% of the links between flops on different clock nets took one, against 1 of 3,178 links within a net. A stage
+after the clock tree now orders each chain by clock net (`runs/backend_tenth.rst`): on backend-5b's tree it took
+the links between nets from 8,423 to 824 and the shift-hold stage's repairs from 3,643 endpoints and 3,383 delay
+cells to 850 and 771, 15 of them on links at the west edge against 370. Backend-5f runs that flow from the new
+stage: its global route had no overflow after 27 rounds (40 minutes, against 108), and its route stages ended at
++50.3 ps of setup at SS, +10.3 ps of hold at FF, +10.0 ps in shift and no slew miss, with 1,922 delay cells in
+place of 5,486. Its detailed route read 16,077 violations after round 1 (backend-5d 20,255, backend-5a 14,590) and
+was stopped in round 2 to land this work; it has no routed database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,7 +77,8 @@ saturation flags, in CI, and a count to saturation at the logger's ports in `mak
 three modes, with the 60 ps clock-pin limit; the flow from synthesis to GDS on a fixed outline, with the trace pins
 on the west edge and their registers beside them, north pins over the macro channels, a buffer at every port, slew
 repair with the test inputs free and a stage check that fails on any miss, keep-outs held through every
-legalisation, a clock switch beside its pins, sized clock drivers and the layer RC fitted to the extraction; the
+legalisation, a clock switch beside its pins, sized clock drivers, the layer RC fitted to the extraction and the
+scan chains ordered by clock net after the tree; the
 hand-off views with their checks; the own checks, all run by `make signoff`. On backend-5a sign-off passes 24
 checks (routing, lvs, equiv, gatesim, power and ir among them) and every item of clocks.
 
@@ -84,11 +96,17 @@ Open:
 - Clock-pin slew at SS and FF: 33 and 24 pins over 60 ps on the extraction.
 - Output port buffers are where global placement put them; two far from their pins were upsized at the global
   route. Only the new input buffers are placed at their pins.
-- The current flow has no final layout: backend-5d's detailed route ran past its time limit (above), and a clean
-  checkout of one commit has not run through it. The west edge's pin band (0 to 12 um, 108 to 156 um) holds about
-  89% cells on the database that the router read, 708 of them hold cells, against 81 to 85% on backend-5a's; its
-  last violations stand there. The ECO stages' swaps were tried only on backend-5a's routed
+- The current flow has no final layout: backend-5d's detailed route ran past its time limit (above), backend-5e's
+  spread did not help, backend-5f (chains ordered by clock net) has not reached the detailed route, and a clean
+  checkout of one commit has not run through the flow. The west edge's pin band
+  (0 to 12 um, 108 to 156 um) holds about 89% cells on the database that the router read, against 81 to 85% on
+  backend-5a's, with 1,030 hold cells within 12 um of that edge: 524 on the input ports' nets, mostly two delay
+  cells per `ll_tx_data` bit, which the rule that the inputs may change 20 ps early (for shift mode's D-pin check)
+  needs, because the edge registers' clock arrives about 30 ps after the mean arrival that the budgets count from. The ECO stages' swaps were tried only on backend-5a's routed
   database (hold -11.2 to -3.8 ps at FF; slew 378 to 231 pins over), outside the flow.
+- The `shift` timing models of backend-5a have no arc at `scan_in[2]`, `scan_in[3]`, `scan_in[5]` to `scan_in[7]`
+  and `scan_out[4]` to `scan_out[7]`: the model check notes them as having no timed path in that mode, and why was
+  not read.
 - No `make signoff` from a clean checkout has been run, and no release note written.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
   staging word's wiring into both table channels, the SI hold exception that rests on the equivalence proof, the
@@ -103,7 +121,7 @@ Open:
 | `make test-logger-count` | the logger's counters counted through 2^32 events at its ports, on the RTL and on the saturation-flag bad case (about 31 minutes each, side by side with `-j 2`, outside CI) |
 | `make place` | ORFS synthesis, then the project's Tcl stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
-| `make finish` | the flow on through the clock tree, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), fill and the GDS |
+| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), fill and the GDS |
 | `make signoff` | the flow to GDS, the full `signoff run`, then every own check on the final database, the switch's gating report and the hand-off views (hours, outside CI) |
 | `make views` | the hand-off views of the final layout in `FLOW_DIR/views`: GDS, LEF, a Liberty model per mode at SS and FF, netlists, SPEF, the signed-off SDC of each mode and the pin table `cte_pins.csv`, with the checks of the LEF and of each model against the flat block |
 | `make check-eco-cases` | the ECO stage on the routed database edited by each `tests/cases/eco_guard_*.sed`, which must stop it with the message that the case names (part of `make signoff`) |
