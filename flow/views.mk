@@ -66,14 +66,15 @@ MODEL_TIMING = MODEL_LIB=$(1) MODEL_SHELL=$(VIEWS_CHECK)/cte_shell.v MODEL_SDC=$
 	sta -no_init -no_splash -exit flow/check/timing_model.tcl > $(4) 2>&1
 
 define view_rules
-$(VIEWS_DIR)/lib/cte_$(1).lib: flow/views.tcl $(VIEWS_CHECK)/cte_$(call view_mode,$(1))_model.sdc
+$(VIEWS_DIR)/lib/cte_$(1).lib: flow/views.tcl $(VIEWS_CHECK)/cte_$(call view_mode,$(1))_model.sdc flow/check/gate_libs.tcl \
+		flow/check/port_clocks.tcl
 	@echo "views: model $(1)"
 	@$(VIEW_ENV) VIEW_SDC=$$(word 2,$$^) VIEW_CORNER=$(call view_corner,$(1)) VIEW_LIB=$$@ \
 		openroad -no_init -no_splash -exit -threads 1 -log $(VIEW_LOG)/model_$(1).log $$< > /dev/null 2>&1 \
 		|| { tail -5 $(VIEW_LOG)/model_$(1).log; exit 1; }
 
 $(VIEWS_CHECK)/flat_$(1).txt: flow/check/flat_ports.tcl flow/check/port_timing.tcl \
-		$(VIEWS_CHECK)/cte_$(call view_mode,$(1))_flat.sdc
+		$(VIEWS_CHECK)/cte_$(call view_mode,$(1))_flat.sdc flow/check/gate_libs.tcl flow/check/port_clocks.tcl
 	@echo "views: flat port timing $(1)"
 	@$(VIEW_ENV) VIEW_SDC=$$(word 3,$$^) VIEW_CORNER=$(call view_corner,$(1)) VIEW_PORT_TIMING=$$@ \
 		openroad -no_init -no_splash -exit -threads 1 -log $(VIEW_LOG)/flat_$(1).log $$< > /dev/null 2>&1 \

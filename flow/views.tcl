@@ -20,7 +20,8 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
 source $::env(FLOW_DIR)/liberty.tcl
-foreach lib [set ${corner}_libs] {
+source [file join [file dirname [info script]] check gate_libs.tcl]
+foreach lib [gate_libs [set ${corner}_libs]] {
   read_liberty $lib
 }
 read_db $::env(FINAL_ODB)
@@ -31,6 +32,8 @@ read_spef $::env(VIEW_SPEF)
 # wire models that it reduced with the loads in place, and the model then counted each output's load twice.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+source [file join [file dirname [info script]] check port_clocks.tcl]
+puts "clocks generated inside the block, taken out: [port_clocks_only]"
 set_propagated_clock [all_clocks]
 
 file mkdir [file dirname $::env(VIEW_LIB)]

@@ -41,7 +41,8 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
 source $::env(FLOW_DIR)/liberty.tcl
-foreach lib [set ${corner}_libs] {
+source [file join [file dirname [info script]] gate_libs.tcl]
+foreach lib [gate_libs [set ${corner}_libs]] {
   read_liberty $lib
 }
 read_db $::env(CHECK_ODB)

@@ -19,7 +19,8 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
 source $::env(FLOW_DIR)/liberty.tcl
-foreach lib [set ${corner}_libs] {
+source [file join [file dirname [info script]] gate_libs.tcl]
+foreach lib [gate_libs [set ${corner}_libs]] {
   read_liberty $lib
 }
 read_db $::env(FINAL_ODB)
@@ -29,6 +30,8 @@ read_spef $::env(VIEW_SPEF)
 # The model writer sets the derates aside, so they are removed here too.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+source [file join [file dirname [info script]] port_clocks.tcl]
+puts "clocks generated inside the block, taken out: [port_clocks_only]"
 set_propagated_clock [all_clocks]
 unset_timing_derate
 

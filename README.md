@@ -105,8 +105,13 @@ Open:
   needs, because the edge registers' clock arrives about 30 ps after the mean arrival that the budgets count from. The ECO stages' swaps were tried only on backend-5a's routed
   database (hold -11.2 to -3.8 ps at FF; slew 378 to 231 pins over), outside the flow.
 - The `shift` timing models of backend-5a have no arc at `scan_in[2]`, `scan_in[3]`, `scan_in[5]` to `scan_in[7]`
-  and `scan_out[4]` to `scan_out[7]`: the model check notes them as having no timed path in that mode, and why was
-  not read.
+  and `scan_out[4]` to `scan_out[7]`. The views and the flat port timing read the kit's libraries, whose clock-gate
+  arcs are conditional, so every register behind a gate went untimed in `shift`; and the model writer leaves out the
+  arcs of `scan_apb`, which has no port. The views, the flat port timing and the clock tree check now read the
+  stages' copies without the condition and take `scan_apb` out (its master times the APB branch). Written again on
+  backend-5a's layout, the `shift` model at SS has every scan port and passes its check (3,260 port checks, worst
+  error 37.4 ps); the other five views were not written again. `apb_penable` and `apb_paddr[1:0]` have no timed
+  path in any mode, since the APB logic does not read them.
 - No `make signoff` from a clean checkout has been run, and no release note written.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
   staging word's wiring into both table channels, the SI hold exception that rests on the equivalence proof, the
