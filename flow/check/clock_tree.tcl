@@ -255,6 +255,12 @@ if {[llength $clock_slew_limits] == 0} {
   set checked [dict create]
   set unslewed 0
   foreach clock [all_clocks] {
+    # A clock generated inside the block (scan_apb, the APB branch of scan_clk in shift mode) has its pins in its
+    # master's network, which the walk from the master's port reaches through the clock mux.
+    if {[get_property $clock is_generated]} {
+      puts "NOTE slew: [get_name $clock] is a generated clock, read in its master's network"
+      continue
+    }
     foreach source [get_property $clock sources] {
       if {[get_property $source direction] != "input"} {
         utl::error CHK 16 "clock [get_name $clock] starts on [get_full_name $source], not on a port"
