@@ -7,7 +7,7 @@ the ARB/MUX and the PHY face each other through it. These notes are for the engi
 are, what its clocks, resets and supply need from the expander, what timing it was closed to, and how far its views
 can be trusted. What the block does at its ports is given in the interface page ("Variolite-CTE interface").
 
-Every figure here comes from run backend-4i, the last routed layout, unless another run is named. That layout is not
+Every figure here comes from run backend-5f, the last routed layout, unless another run is named. That layout is not
 signed off (see What was not checked).
 
 Views
@@ -15,7 +15,7 @@ Views
 
 ``make views`` writes the hand-off views from the final database of the flow folder that ``FLOW_DIR`` names, into
 its ``views/`` folder or into ``VIEWS_DIR``. It then checks the LEF against the pin table and every timing
-model against the flat block, and fails if a check fails. On backend-4i it took 11 minutes on four processes.
+model against the flat block, and fails if a check fails. On backend-5f it took 16 minutes on four processes, beside other checks.
 
 =========================== ===================================================================================
 File                        Contents
@@ -73,14 +73,16 @@ Clocks
 ============ ======= ================== ================================================================
 Clock        Period  Source             Latency from the pin to the registers, SS and FF (from the models)
 ============ ======= ================== ================================================================
-``lclk_hi``  1.0 ns  PHY, 64 GT/s       up to 318 ps and 229 ps in ``rate64``
-``lclk_lo``  2.0 ns  PHY, 32 GT/s       up to 317 ps and 228 ps in ``rate32``
-``pclk``     10 ns   control bus        409 to 479 ps and 211 to 262 ps
-``scan_clk`` 10 ns   tester             286 to 479 ps and 201 to 262 ps in ``shift``
+``lclk_hi``  1.0 ns  PHY, 64 GT/s       321 to 392 ps and 204 to 262 ps in ``rate64``
+``lclk_lo``  2.0 ns  PHY, 32 GT/s       320 to 391 ps and 204 to 262 ps in ``rate32``
+``pclk``     10 ns   control bus        177 to 239 ps and 119 to 166 ps
+``scan_clk`` 10 ns   tester             174 to 492 ps and 117 to 350 ps in ``shift``
 ============ ======= ================== ================================================================
 
 The latencies are those of the models' clock-tree arcs, without on-chip variation. In the rate modes the other link
-clock reaches only the clock switch's own flops, about 5 ps behind its pin. The two link clocks are asynchronous to
+clock reaches only the clock switch's own flops, about 15 ps behind its pin at SS and 10 ps at FF. The clock tree
+check reads the latest register 327.4 ps after the ``lclk_hi`` pin at SS, with a skew of 61.2 ps; why the models'
+arcs reach 392 ps was not read. The two link clocks are asynchronous to
 each other and to ``pclk``.
 
 The core clock is made inside the block by a glitch-free switch between ``lclk_hi`` and ``lclk_lo``. Each half of
@@ -125,7 +127,7 @@ Port budgets
 
 The block was closed with these port delays, in percent of the period of the port's clock. They count from the
 mean arrival of that clock at the block's registers, not from its pin, so that the block's own insertion delay
-(about 303 ps at SS with on-chip variation, in both rate modes) is the expander's to match. The minimum delays are 0,
+(about 300 ps at SS, in both rate modes, by the clock tree check) is the expander's to match. The minimum delays are 0,
 so the hold side of every synchronous port is closed with the data changing at the mean clock arrival.
 
 ========================================= ========== ========= ========== ======= ===============================
@@ -174,20 +176,22 @@ VDD    (47.7, 37.8), (47.7, 167.4), (112.5, 102.6), (112.5, 232.2), (177.3, 37.8
 VSS    (47.7, 102.6), (47.7, 232.2), (112.5, 37.8), (112.5, 167.4), (177.3, 102.6), (177.3, 232.2)
 ====== ===================================================================
 
-With that pattern the drop was 1.68% on VDD and 1.57% on VSS at 134.3 mW, the sign-off's workload power at the
+With that pattern the drop was 1.61% on VDD and 1.58% on VSS at 136.1 mW, the sign-off's workload power at the
 typical corner with the SRAM powers of the requirements (estimates, see below). The limit is 3% per rail for the
-block and the expander together, because the drops add, so the expander's grid and package may drop at most 1.3%
-(VDD) and 1.4% (VSS) where they feed these pads. In a trial analysis on an earlier database, bumps at twice the
+block and the expander together, because the drops add, so the expander's grid and package may drop at most 1.39%
+(VDD) and 1.42% (VSS) where they feed these pads. In a trial analysis on an earlier database, bumps at twice the
 pitch gave 6.0% on VDD (an estimate), so a coarser pattern needs the analysis again.
 
 Scan
 ----
 
-The block has eight chains through 11,615 scan flops, 1,452 in each chain but chain 4, which has 1,451. Chains 3
-and 4 each pass once from the core's registers to the APB side's and have one lockup latch there, open while the
+The block has eight chains through 11,615 scan flops, 1,452 in each chain but chain 4, which has 1,451. Chains 2,
+3 and 4 each pass once from the core's registers to the APB side's and have one lockup latch there, open while the
 launching clock is low. Chain 4 has an odd number of inverting flops, so its ``scan_out`` gives the inverse of the
 bit shifted in, and the others give it true. The 32 flops of the clock switch and the core reset synchronizer are on
-no chain.
+no chain. The chains were stitched by place and then ordered again by clock net after the clock tree, each run
+between lockup latches, with their lengths, lockups and ports as stitched. The order of every chain, ``scan_in`` to
+``scan_out``, is in the flow folder's ``reports/scan_chains_reordered.txt``.
 
 ``test_mode`` is high for the whole test, which gives ``scan_clk`` to every chain and holds the link clocks out of the
 core. ``scan_en`` high shifts on the rising edge of ``scan_clk``, and low captures. ``scan_in[k]`` enters chain *k*
@@ -211,7 +215,11 @@ registers. Use the model of the mode and corner being timed, and:
 
 The models are estimates, because the SRAM macros have a typical Liberty view only, which the models use at both
 corners and without the block's 10% SRAM derate. They were made with ideal input transitions and no driving cell,
-since a driving cell's delay would be counted into every arc.
+since a driving cell's delay would be counted into every arc. They time the clock gates without the kit's condition
+on their clock arcs, so that in ``shift``, with ``scan_en`` high, the registers behind the gates keep their arcs;
+and the ``shift`` models time the APB registers against ``scan_clk`` through its APB branch, since a model cannot
+name ``scan_apb``, which has no port. ``apb_penable`` and ``apb_paddr[1:0]`` have no arc in any model, because the
+block does not read them.
 
 The models are checked against the flat block at its ports. For each mode and corner, the flat layout (on the same
 extraction, without derates) and the model (in a shell with the same ports) are timed with every port at its clock's
@@ -229,38 +237,43 @@ whose buffers sit far inside.
 Ports                           Error at SS          Error at FF          The model's clock to output
 =============================== ==================== ==================== ======================================
 inputs, setup and hold time     0.0 ps               0.0 ps               \-
-``phy_tx_*`` clock to output    0.8 ps               0.7 ps               earlier than the flat block's
-``ll_rx_*``, ``ll_tx_ready``    10.7 ps              15.0 ps              earlier
-``evt_*``                       18.7 ps              19.7 ps              earlier
-``apb_*`` outputs               24.5 ps              25.4 ps              earlier
+``phy_tx_*`` clock to output    1.4 ps               1.2 ps               earlier than the flat block's
+``ll_rx_*``, ``ll_tx_ready``    12.5 ps              17.3 ps              earlier
+``evt_*``                       2.4 ps               2.0 ps               earlier
+``apb_*`` outputs               21.7 ps              25.4 ps              earlier
 =============================== ==================== ==================== ======================================
 
 The errors are those of ``rate64``. The ``rate32`` models have the same worst errors, and the ``shift`` models up to
-28.2 ps at SS and 35.3 ps at FF, at ``scan_out[4]``. Because the model is early at those outputs, the expander
+29.7 ps at SS and 30.7 ps at FF, at ``scan_out[2]``. Because the model is early at those outputs, the expander
 should add the error to its setup margin there, or time those paths on the netlist with its SPEF.
 
 A Liberty arc holds one clock to output, and the model writer takes the latest. The earliest, which hold at the
-receiving side needs, is reported by the check and not compared. At SS it is up to 33 ps before the model's at the
-core outputs (``ll_rx_data``) and 551 ps at the APB outputs (``apb_pready``); at FF 19 ps and 326 ps. Hold into the
-PHY and the link layer must allow for that, or be timed on the netlist. The output slews of the long-wire outputs
-reach 290 ps at their pins at SS, which the models' transition tables, taken at the driver, do not show.
+receiving side needs, is reported by the check and not compared. At SS it is up to 30 ps before the model's at the
+core outputs (``evt_kind[1]``) and 411 ps at the APB outputs (``apb_prdata[7]``); at FF 16 ps and 250 ps. Hold into the
+PHY and the link layer must allow for that, or be timed on the netlist. On backend-4i the output slews of the long-wire
+outputs reached 290 ps at their pins at SS, which the models' transition tables, taken at the driver, do not show;
+they were not measured on backend-5f.
 
 What was not checked
 --------------------
 
-Backend-4i is not signed off. Its full sign-off run ended in FAIL, with slack, clocks and electrical open: hold in
-``shift`` misses by 47.9 ps at SS (``scan_in[6]`` into a chain), 758 pins are over the slew limit at SS, the APB
-clock's slew reaches 118 ps at TT against 60 ps, and eight clock and scan ports meet logic with no buffer. The open
-items stand in the project's list of pending sign-off items.
+Backend-5f is not signed off. Its full sign-off run ends in SIGNOFF OPEN: every check passes but drc, which finds
+one V1.S.2 violation (corner-to-corner spacing of two V1 vias with M2 end-caps) at (76.68, 157.31), at the clock
+pin of a clock gate. The project's clock tree check finds 20 clock pins over the 60 ps limit at SS and 14 at FF,
+worst 125.6 ps at a leaf buffer of the APB tree; sign-off's clock-pin slew at TT passes. Both stand in the project's
+list of pending sign-off items. Backend-5f's stages to the clock tree were those of an earlier run of the flow, and
+the block has not been built whole from one commit.
 
 * The SRAMs have typical-only Liberty views, so every timing and power figure through them is an estimate.
 * The SRAMs have no layout in the kit. DRC and LVS take them as their LEF pins.
-* The DRC deck ran on 125 of the die's 621 windows, drawn at random, and found no violation there beyond the rules
-  that stock blocks break too.
+* The DRC deck ran on 125 of the die's 621 windows, drawn at random; beyond the V1.S.2 violation it found nothing
+  outside the rules that stock blocks break too. Three more draws of
+  125 windows each, with other seeds, found no other violation.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
 * The kit has no antenna rules, so none were checked.
 * Scan capture, with ``scan_en`` low on ``scan_clk``, was not timed: shift mode drops the hold check at the scan
   flops' D pins on the paths from registers, and the rate modes time those pins on the link clocks.
 * The timing models were checked on the flow's extraction. Sign-off extracts again with resistances on the vias,
   and its timing of the ports was not compared with the models.
-* The verdict trace pins have not yet been placed on the west edge in any layout.
+* The models' clock-tree arcs for ``lclk_hi`` and ``lclk_lo`` reach about 392 ps at SS, 65 ps past the latest
+  register arrival that the clock tree check reads; the cause was not read.

@@ -426,7 +426,8 @@ With bumps at 129.6 um and the first grid (M7, M8 and M9 at 21.6 um), VDD droppe
 brought that to 6.5%, M7 at 10.8 um to 6.0%, and bumps at 64.8 um to 2.5% (VSS 2.4%). The worst cells are the
 north-west table SRAMs for VDD and the north-east history SRAMs for VSS, in the corners that have only the other
 net's pad near them. On the final layout of backend-4i, sign-off's power and ir checks gave 1.68% on VDD and 1.57%
-on VSS at the workload's 134.3 mW, which rests on the SRAM powers above and is an estimate for that reason.
+on VSS at the workload's 134.3 mW, and on that of backend-5f 1.61% and 1.58% at 136.1 mW; both rest on the SRAM
+powers above and are estimates for that reason.
 
 Verification
 ------------

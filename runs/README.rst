@@ -27,7 +27,7 @@ backend-5b    global route       -87.5 (GR)   -300.5 (GR)  +7.7 (GR)   0        
 backend-5c    in detailed route  +27.2 (GR)   0.0 (GR)     +11.7 (GR)  0          8321 225.0 x 270.0 um
 backend-5d    in detailed route  -2.7 (GR)    -2.7 (GR)    +10.0 (GR)  0          243  225.0 x 270.0 um
 backend-5e    in detailed route  -0.2 (GR)    -0.2 (GR)    +10.8 (GR)  0          3675 225.0 x 270.0 um
-backend-5f    in detailed route  +50.3 (GR)   0.0 (GR)     +10.3 (GR)  0          \-   225.0 x 270.0 um
+backend-5f    GDS                +59.2 (ECO)  0.0 (ECO)    +8.9 (ECO)  0          0    225.0 x 270.0 um, 73,161 cells
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -47,8 +47,8 @@ steps (``(GR)``). Backend-5c's setup and TNS are from its port-hold stage (10_1)
 from its global-route stage, with ``rate64``'s own input delays; its DRC column is the router's count after its fourth round, when it was
 stopped. Backend-5d's are read as backend-5c's, its DRC column after the route's 18th round, when the stage ran
 past its time limit. Backend-5e's are read as backend-5d's, its DRC column after the route's
-17th round, when it was stopped in its 18th. Backend-5f's are read as backend-5d's; its route was stopped in round
-2 (16,077 violations after round 1), so its DRC column is empty. The other runs' timing columns are from the tree stage, with placement
+17th round, when it was stopped in its 18th. Backend-5f's are read as backend-5a's (a first detailed route was
+stopped in round 2; the second ran to its end from the same database). The other runs' timing columns are from the tree stage, with placement
 parasitics.
 
 Records:
@@ -86,4 +86,5 @@ Records:
 * Fifth closure pass (backend-5e): the west edge's pin band spread before the detailed route, which then converged
   more slowly than backend-5d's and was stopped; the spread taken back; the hold cells at the west edge's inputs.
 * Sixth closure pass (backend-5f): the scan chains ordered by clock net after the clock tree, the shift-mode delay
-  cells that it saves, and the global route of that flow.
+  cells that it saves, the global route of that flow, and its final layout: detailed route, ECO, GDS, sign-off and
+  the own checks.

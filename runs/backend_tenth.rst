@@ -119,23 +119,120 @@ Detailed route
 --------------
 
 The detailed route read 81,834 components and 76,942 nets (backend-5d 85,826 and 80,934, backend-5a 80,758 and
-75,866). Its violations after each round, against backend-5d's on the stitch's order and backend-5a's:
+75,866). A first try was stopped in round 2 to land a session's work; the second ran from the same ``10_2``
+database (``make finish``, the flow of commit 867eec7 for every stage, backend-5b's databases to the tree kept with
+``make -o``) and read the same counts in its first rounds. Its violations after each round (DRT-0199), against
+backend-5d's on the stitch's order and backend-5a's:
 
 =========== ======================== ============== ==============
 Round       backend-5f               backend-5d     backend-5a
 =========== ======================== ============== ==============
-0           49,487 (22 min)          60,128         46,941
-1           16,077 (24 min)          20,255         14,590
+0           49,487 (20 min)          60,128         46,941
+1           16,077 (23 min)          20,255         14,590
+2           14,638 (16 min)          17,979         13,329
+3           2,075 (11 min)           3,116          1,511
+4           873 (4 min)
+5 to 10     560, 352, 336, 335,
+            318, 275 (11 min)
+11 to 15    93, 13, 9, 8, 8 (3 min)
+16 to 20    1 (6 min)
+21          0 (1 min)
 =========== ======================== ============== ==============
 
-The route was stopped in round 2, to land the session's work, so no routed database exists; its peak memory in the
-router's log was 39.6 GB by then. After two rounds it stands between backend-5a's, which finished in 11 rounds, and
-backend-5d's; its last rounds, where backend-5d's stalled, were not reached.
+It ended with no violation after 22 rounds in 6,118 s (102 minutes) at 8 threads, with a peak of 40.6 GB
+(backend-5a: 11 rounds, 98 minutes, 40.6 GB). On the extraction after the route the stage read setup +59.2 ps at
+SS in ``rate64`` and hold +8.9 ps at FF (``reports/drt.txt``), against +50.3 and +10.3 on the route stages'
+estimate.
+
+ECO and finish
+--------------
+
+=============================== ==================================================
+Stage                           backend-5f
+=============================== ==================================================
+``11_2`` ECO, rate modes        7 Vt swaps, all for slew (17 slew misses on the
+                                extraction before it, 0 after); setup +59.2 ps at
+                                SS and hold +8.9 ps at FF before and after; 288 s
+``11_3`` ECO, ``shift``         275 chain-only cells, no swap needed: hold +5.8 ps
+                                at FF and +27.3 ps at SS; 94 s, 2.6 GB
+``12`` finish                   fill, final database, DEF, netlist, GDS; 136 s,
+                                3.3 GB
+=============================== ==================================================
+
+These are the flow's own figures on its extraction; sign-off's are below.
+
+Sign-off
+--------
+
+``signoff run signoff/cte.toml -D flow=build/flow_n --record`` on the final layout, in 1,769 s, read SIGNOFF OPEN:
+27 checks passed and drc was open on its one pending row (``runs/signoff_backend_5f.txt``). A first run on the same
+layout, before the pending list was brought up to date, failed slack and electrical only on rows under which
+nothing failed any more, and drc on the same violation.
+
+=============================== ===================== =====================================================
+Item                            backend-5a            backend-5f
+=============================== ===================== =====================================================
+setup, worst mode and corner    met                   +59.2 ps at SS in ``rate64`` (a log SRAM's
+                                                      ``addr_in[0]``)
+hold at FF, ``rate64``          -11.2 ps (14          +8.9 ps (``u_tx_build/beat_out[106]``)
+                                endpoints)
+hold in ``shift``               -26.8 ps at SS,       +27.3 ps at SS, +13.6 at TT, +5.8 at FF (a scan
+                                -39.6 at FF           link in ``u_tx_build``)
+data slew at SS                 376 pins over         0 pins over, worst 319.7 ps (limit 320)
+clock-pin slew at TT            passes                31.5 ps, 0 of 11,650 pins over
+port skew, ``lclk_hi`` at SS    \-                    21.1 ps (limit 50)
+static IR drop                  passes                1.61% VDD, 1.58% VSS at 136.1 mW
+DRC                             one V1.S.2            one V1.S.2 at (76.68, 157.31)
+=============================== ===================== =====================================================
+
+The V1.S.2 violation lies at the ``CLK`` pin of ``u_regs/g_stage[10].u_stage_gate/u_icg_7``, an
+``ICGx8DC_ASAP7_75t_SL``. The pin has an M2 spine with six V1 vias of its own; the router reached it on the M1 tab
+at its west end and dropped a V1 there, 18 nm corner to corner from the pin's V1 at 0.248 to 0.266 um (the rule
+asks 23 nm). Backend-5a's violation, at (146.83, 143.47), is at the east end of the same pin of
+``u_history/u_read_gate/u_icg_15``, the same cell mirrored. The router's rules do not hold V1.S.2; no fix was
+tried.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` ran on the final layout, with the Makefile's commands, side by side (the checks
+of commit 1d040e0, the views of commit 8168a9c):
+
+=============================== ===================================================================
+Check                           Result
+=============================== ===================================================================
+``check-final``                 passes: 0 cells in the channels, trace registers within 20 um, SLVT
+                                26.4%, 8 chains traced in the reordered order
+``check-clock-tree``            skew 61.2 ps and insertion 327.4 ps from ``lclk_hi`` at SS (61.2 and
+                                327.9 from ``lclk_lo``); fails on clock-pin slew: 20 pins over 60 ps at
+                                SS and 14 at FF in the rate modes, 21 and 14 in ``shift``, worst 125.6 ps
+                                at ``apb_leaf_8/A``
+``views`` and its cases         pass: six models within tolerance, worst error 30.7 ps (``shift`` at FF,
+                                ``scan_out[2]``); every scan port has its arcs in ``shift``
+``test-scan-flush``             passes: 8 chains, 5,124 shift cycles, no mismatch
+``check-switch-gating``         passes: ``lclk_hi`` half +367.2 / +66.9 ps at SS, +423.4 / +27.1 ps at FF
+the other own checks            pass (gate-level X and reset tests, gate cases, rate switch, logger
+                                count and saturation, clock-tree and ECO guard cases)
+=============================== ===================================================================
+
+``check-final`` first stopped on a stamp file that a parallel make had moved (two makes checked one flow folder's
+stamps at once) and passed when run alone. ``check-clock-tree`` stopped in ``shift`` with CHK-0016 at
+``scan_apb``, the generated clock of the APB branch, which the check did not expect; commit 1d040e0 reads that
+clock's pins in its master's network, and the ``shift`` figures above are from that run.
+
+The clock pins over the limit are on long nets whose drivers are already the largest SLVT buffers: the APB tree's
+``clknet_1_1_0_apb_clk`` (``BUFx24_ASAP7_75t_SL``, 4 loads across 182 um) gives the worst, and core leaf nets of
+75 to 106 um give most of the rest.
 
 What failed or was not checked
 ------------------------------
 
-* No finished detailed route, ECO, final layout or sign-off of this flow yet.
+* The V1.S.2 violation and the clock-pin slew at SS and FF, above; no fix was tried for either.
+* The deck ran on 125 of the die's 621 windows. Three more draws of 125 windows (``signoff run --only drc --seed``
+  1, 2 and 3, each with its own ``--out``) found no other violation; seeds 1 and 2 drew the window of the one above,
+  seed 3 did not. The other windows of the die were not read.
+* The stages to the clock tree are backend-5b's, kept with ``make -o``; the flow was not run whole from one
+  commit.
 * The nets are taken in the order in which the stitch meets them, not by a shortest path; the link wire was not
   read beyond the probe's sum of driver-to-SI distances (56,076 um with the stitch's order, 38,072 um after, with the
   removed link buffers no longer counted).

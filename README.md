@@ -5,68 +5,52 @@ link layer's ARB/MUX and the PHY logic. In mission mode it passes 256-byte flits
 cycles of latency. In test mode it sends flits from its own pattern generators (PRBS31, walking ones, user table, with
 a bit-flip injector), checks every flit that comes back against a 128-flit history with CRC-64 and a 15-slot
 comparator, drives replay requests and a return timer, and logs what failed. It is one flat ASAP7 block, `cte`, of
-about 72,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s).
+about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s).
 
 <img src="runs/final.png" alt="final layout of cte" width="320">
 
 ## Status
 
-The block is not signed off. The figures below are from backend-5a (`build/flow_m`, the flow of commit 912aab7,
-`runs/backend_fifth.rst`), the last run to reach GDS and sign-off, except where another is named. It routed with no
-violations, and `signoff run signoff/cte.toml -D flow=build/flow_m` on its final layout read SIGNOFF FAIL with 24
-checks passed and drc, slack and electrical failed on real misses (`runs/signoff_backend_5a.txt`); clocks failed
-only on two stale pending rows, since removed. Each miss is in `signoff/pending` with its figure. Every stage ran at
-the Makefile's 8 threads; the detailed route took 98 minutes and peaked at 40.6 GB.
+The block is not signed off. The figures below are from backend-5f (`build/flow_n`, the flow of commit 867eec7,
+`runs/backend_tenth.rst`), the last run to reach GDS and sign-off, except where another is named; its hand-off
+views and own checks ran with the checks of commit 1d040e0. Its stages to the clock tree are backend-5b's
+databases, kept with `make -o`, so it is a run of that flow from the stage after the tree, and no clean checkout has
+run it whole. `signoff run signoff/cte.toml -D flow=build/flow_n` on its final layout reads SIGNOFF OPEN: 27
+checks pass, and the only miss is one DRC violation of rule V1.S.2, listed in `signoff/pending`
+(`runs/signoff_backend_5f.txt`). Of the own checks run by `make signoff`, all pass but the clock tree check's
+clock-pin slew at SS and FF. Every stage ran at the Makefile's 8 threads; the detailed route took 102 minutes and
+peaked at 40.6 GB.
 
-Backend-5b, backend-5c and backend-5d (`build/flow_n`, `runs/backend_sixth.rst`, `runs/backend_seventh.rst`,
-`runs/backend_eighth.rst`) run the fixes that followed and have not yet reached a final layout. The stages time the
-clock gates without the kit's arc condition, so shift mode sees the registers behind them; shift mode cuts hold at
-the scan flops' D pins on register paths and names the APB branch of `scan_clk` as `scan_apb`; the data inputs'
-D-pin paths, which shift mode reads 11.5 ps worse than `rate64`, are repaired in `rate64` with the inputs 20 ps
-early, where setup is seen; the global route repairs slew with a 25% margin and hold at FF to 15 ps, sizes clock
-drivers on the route, and the next stages repair slew, the input paths and shift-mode hold on the route; the ECO
-swaps Vt for setup, hold and slew. Backend-5d (the flow of commit 8e9ef5b from the shift-hold stage on, backend-5b's
-databases before it) repaired shift-mode hold at placement to 8 ps in place of 20, with 3,383 delay cells in place
-of 9,908, and on the route with 969 more. Its global route had no overflow after 36 rounds (108 minutes) and its
-route stages ended at -2.7 ps of setup at SS (one SRAM address pin), +10.8 ps of hold at FF, +5.2 ps in shift and
-no slew miss. Its detailed route ran past the stage's 3-hour limit in its 19th round, with 243 violations left after
-the 18th, most of them within 3 um of the west edge in its pin band, which is about 90% filled with cells; the limit is
-now 5 hours. Backend-5e (`runs/backend_ninth.rst`) spread the cells within 6 um of that edge before the route, on
-backend-5d's global route: the strip there fell from 101-108% to 74-93% cells, but the detailed route converged more
-slowly (358 violations after round 16 against 96), with a new spot beside the spread strip, and was stopped; the
-spread is taken back (commit 08f1477). About half of the delay cells at that edge were on scan-chain links, and
-47% of the links between flops on different clock nets took one, against 1 of 3,178 links within a net. A stage
-after the clock tree now orders each chain by clock net (`runs/backend_tenth.rst`): on backend-5b's tree it took
-the links between nets from 8,423 to 824 and the shift-hold stage's repairs from 3,643 endpoints and 3,383 delay
-cells to 850 and 771, 15 of them on links at the west edge against 370. Backend-5f runs that flow from the new
-stage: its global route had no overflow after 27 rounds (40 minutes, against 108), and its route stages ended at
-+50.3 ps of setup at SS, +10.3 ps of hold at FF, +10.0 ps in shift and no slew miss, with 1,922 delay cells in
-place of 5,486. Its detailed route read 16,077 violations after round 1 (backend-5d 20,255, backend-5a 14,590) and
-was stopped in round 2 to land this work; it has no routed database.
+Backend-5f orders the scan chains by clock net after the tree, which took the links between clock nets from 8,423
+to 824 and the hold cells of the route stages from 5,486 (backend-5d) to 1,922. Its global route had no overflow
+after 27 rounds, its detailed route no violation after 22, and the ECO swapped 7 cells' Vt for slew. Backend-5a's
+sign-off misses in hold (-11.2 ps at FF in the rate modes, -39.6 ps in `shift`) and data slew (376 pins over at SS)
+are closed on it: hold is +8.9 ps at FF in the rate modes and +5.8 ps in `shift`, and no pin is over the slew limit.
+The clock-pin slew at SS and FF is better (20 pins over 60 ps at SS against 33) but not closed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | sustained rate (`FIGURE flits_per_kcycle`) | at least 250 | 250 | bench `workload` |
 | pass-through latency (`FIGURE passthrough_cycles`) | at most 3 | 3 | bench `workload` |
 | verdict latency (`FIGURE verdict_cycles`) | at most 6 | 5 | bench `workload` |
-| cells | about 50,000 | 61,704 after synthesis (`NUM_GEN` 2); 72,085 in the final layout without fill and taps | backend-5a |
-| outline | 225.0 x 270.0 um, at most 61,000 um2 | 225.018 x 270.0 um (60,755 um2), 56.16% at the floorplan | backend-5a, placement check |
-| global route overflow | none | 0 after 31 rip-up rounds | backend-5a |
-| detailed route violations | none | 0 after 11 rounds | backend-5a |
-| setup at SS, `rate64`, sign-off | not negative | met in every mode and corner | backend-5a, sign-off `slack` |
-| hold at FF, `rate64` and `rate32`, sign-off | not negative | -11.2 ps on 14 endpoints | backend-5a, sign-off `slack` |
-| hold in `shift`, sign-off | not negative | -26.8 ps at SS, -39.6 ps at FF (882 endpoints) | backend-5a, sign-off `slack` |
-| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 65.3 ps / 332.9 ps on the final extraction | backend-5a, `make check-clock-tree` |
-| clock-pin slew | 60 ps | sign-off at TT passes; 33 pins over at SS and 24 at FF, worst 103.8 ps | backend-5a, sign-off `clocks`, `make check-clock-tree` |
-| data slew | 320 ps | 376 pins over at SS, worst 415 ps | backend-5a, sign-off `electrical` |
-| port buffers | every port | every port | backend-5a, sign-off `electrical` |
-| keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | backend-5a, placement check on the final layout |
-| SLVT share | at most 35% | 26.7% of cells without fill and taps | backend-5a, placement check |
-| switch gating checks, setup / hold | not negative | `lclk_hi` half +365.9 / +68.1 ps at SS, +423.0 / +27.6 at FF; `lclk_lo` half +838.0 / +65.6 at SS, +893.2 / +26.8 at FF | backend-5a, `make check-switch-gating` |
-| timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 40.7 ps in `shift` at FF | backend-5a, `make views` |
+| cells | about 50,000 | 61,704 after synthesis (`NUM_GEN` 2); 73,161 in the final layout without fill and taps | backend-5f, placement check |
+| outline | 225.0 x 270.0 um, at most 61,000 um2 | 225.018 x 270.0 um (60,755 um2), 56.16% at the floorplan | backend-5f, placement check |
+| global route overflow | none | 0 after 27 rip-up rounds | backend-5f |
+| detailed route violations | none | 0 after 22 rounds | backend-5f |
+| setup, sign-off | not negative | +59.2 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | backend-5f, sign-off `slack` |
+| hold, sign-off | not negative | +8.9 ps at FF in `rate64` and `rate32`; +5.8 ps at FF in `shift` | backend-5f, sign-off `slack` |
+| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 61.2 ps / 327.4 ps on the final extraction | backend-5f, `make check-clock-tree` |
+| clock-pin slew | 60 ps | sign-off at TT passes (31.5 ps); 20 pins over at SS and 14 at FF, worst 125.6 ps | backend-5f, sign-off `clocks`, `make check-clock-tree` |
+| data slew | 320 ps | 0 pins over, worst 319.7 ps at SS | backend-5f, sign-off `electrical` |
+| port buffers | every port | every port | backend-5f, sign-off `electrical` |
+| keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | backend-5f, placement check on the final layout |
+| SLVT share | at most 35% | 26.4% of cells without fill and taps | backend-5f, placement check |
+| switch gating checks, setup / hold | not negative | `lclk_hi` half +367.2 / +66.9 ps at SS, +423.4 / +27.1 at FF; `lclk_lo` half +839.2 / +65.4 at SS, +894.4 / +26.6 at FF | backend-5f, `make check-switch-gating` |
+| timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 30.7 ps in `shift` at FF | backend-5f, `make views` |
+| DRC | none | one V1.S.2 violation in the 125 of 621 windows that the deck ran on | backend-5f, sign-off `drc` |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
-| static IR drop | at most 3% per rail | passes | backend-5a, sign-off `ir` |
+| static IR drop | at most 3% per rail | 1.61% VDD, 1.58% VSS at 136.1 mW (TT) | backend-5f, sign-off `ir` |
 | rate switch: eight changes, whole pulses, no miscompare | pass | pass | `make test-rate-switch` |
 
 Closed: the specification, interface, integration notes and review table; the Murphi models, with the RTL's fixed
@@ -78,41 +62,37 @@ three modes, with the 60 ps clock-pin limit; the flow from synthesis to GDS on a
 on the west edge and their registers beside them, north pins over the macro channels, a buffer at every port, slew
 repair with the test inputs free and a stage check that fails on any miss, keep-outs held through every
 legalisation, a clock switch beside its pins, sized clock drivers, the layer RC fitted to the extraction and the
-scan chains ordered by clock net after the tree; the
-hand-off views with their checks; the own checks, all run by `make signoff`. On backend-5a sign-off passes 24
-checks (routing, lvs, equiv, gatesim, power and ir among them) and every item of clocks.
+scan chains ordered by clock net after the tree; the hand-off views with their checks; the own checks, all run by
+`make signoff`. On backend-5f sign-off passes 27 checks, slack, electrical, clocks, routing, lvs, equiv, gatesim,
+power and ir among them, and the own checks pass but one (below).
 
 Open:
 
-- Data slew: 376 pins over at SS on the extraction, worst 415 ps at the builder's clock-gate SE pins, where the
-  global route's estimate read none. The ECO now swaps drivers to faster Vt for slew, which leaves some over.
-- Hold: -11.2 ps at FF in the rate modes (14 endpoints), which the global route's repair left at -6.1 ps; and shift
-  mode at -26.8 ps at SS and -39.6 ps at FF (882 endpoints), behind the clock gates, which the stages of backend-5a
-  did not see because the kit's clock-gate arcs are conditional. The stages now see them, but that flow has not run.
+- DRC: one V1.S.2 violation (corner-to-corner spacing of two V1 vias with M2 end-caps) at (76.68, 157.31), in the
+  125 of 621 windows that the deck runs on. It lies at the `CLK` pin of a clock gate, `ICGx8DC_ASAP7_75t_SL`: the
+  router dropped its V1 on the pin's M1 end, 18 nm corner to corner from the V1 that the cell's pin has on its own
+  M2 spine. Backend-5a's one violation was at the other end of the same pin of another `ICGx8DC`. The router's
+  rules do not hold V1.S.2, and no fix has been tried; the cell as a clock gate, or the pin's access, is where a
+  fix would start. Three more draws of 125 windows (`--only drc --seed 1` to `3`) found no other violation;
+  two of them drew this one's window.
+- Clock-pin slew at SS and FF (the clock tree check; sign-off reads it at TT, where it passes): 20 and 14 pins over
+  60 ps on the final extraction, worst 125.6 ps at SS at the APB tree's leaf buffer `apb_leaf_8`. The drivers are
+  already `BUFx24_ASAP7_75t_SL`; the nets are long (up to 182 um across their loads), so a fix needs more buffers
+  on the tree, which only a new tree and route can give.
 - ECO with insertion: a detailed route of the changed nets needs as much memory as the first route, because the
   router keeps a quarter of the die's windows at once. A trial stage with 28-cell windows stayed under 17.3 GB but
-  left 5,773 violations, and its repair rounds passed 28 GB (`runs/eco_memory.rst`). The flow's ECO swaps Vt only.
-- DRC: one V1.S.2 spacing violation, which the router's rules do not hold.
-- Clock-pin slew at SS and FF: 33 and 24 pins over 60 ps on the extraction.
+  left 5,773 violations, and its repair rounds passed 28 GB (`runs/eco_memory.rst`). The flow's ECO swaps Vt only;
+  on backend-5f it needed 7 swaps, all for slew.
 - Output port buffers are where global placement put them; two far from their pins were upsized at the global
   route. Only the new input buffers are placed at their pins.
-- The current flow has no final layout: backend-5d's detailed route ran past its time limit (above), backend-5e's
-  spread did not help, backend-5f (chains ordered by clock net) has not reached the detailed route, and a clean
-  checkout of one commit has not run through the flow. The west edge's pin band
-  (0 to 12 um, 108 to 156 um) holds about 89% cells on the database that the router read, against 81 to 85% on
-  backend-5a's, with 1,030 hold cells within 12 um of that edge: 524 on the input ports' nets, mostly two delay
-  cells per `ll_tx_data` bit, which the rule that the inputs may change 20 ps early (for shift mode's D-pin check)
-  needs, because the edge registers' clock arrives about 30 ps after the mean arrival that the budgets count from. The ECO stages' swaps were tried only on backend-5a's routed
-  database (hold -11.2 to -3.8 ps at FF; slew 378 to 231 pins over), outside the flow.
-- The `shift` timing models of backend-5a have no arc at `scan_in[2]`, `scan_in[3]`, `scan_in[5]` to `scan_in[7]`
-  and `scan_out[4]` to `scan_out[7]`. The views and the flat port timing read the kit's libraries, whose clock-gate
-  arcs are conditional, so every register behind a gate went untimed in `shift`; and the model writer leaves out the
-  arcs of `scan_apb`, which has no port. The views, the flat port timing and the clock tree check now read the
-  stages' copies without the condition and take `scan_apb` out (its master times the APB branch). Written again on
-  backend-5a's layout, the `shift` model at SS has every scan port and passes its check (3,260 port checks, worst
-  error 37.4 ps); the other five views were not written again. `apb_penable` and `apb_paddr[1:0]` have no timed
-  path in any mode, since the APB logic does not read them.
-- No `make signoff` from a clean checkout has been run, and no release note written.
+- The west edge's pin band holds 536 delay cells on the input ports' nets after the route stages, mostly two per
+  `ll_tx_data` bit, which the rule that the inputs may change 20 ps early (for shift mode's D-pin check) needs,
+  because the edge registers' clock arrives about 30 ps after the mean arrival that the budgets count from.
+- The timing models' clock-tree arcs give `lclk_hi` up to 392.4 ps at SS, where the clock tree check reads 327.4 ps
+  to the latest register; the difference was not read. `apb_penable` and `apb_paddr[1:0]` have no timed path in any
+  mode, since the APB logic does not read them.
+- Backend-5f is a mixed run: its stages to the clock tree are backend-5b's databases, of the flow of that time. No
+  `make signoff` from a clean checkout has been run, and no release note written.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
   staging word's wiring into both table channels, the SI hold exception that rests on the equivalence proof, the
   Verilator-only bench, and the saturation-flag mutant that sign-off's mutants check still lists.
