@@ -190,7 +190,8 @@ The V1.S.2 violation lies at the ``CLK`` pin of ``u_regs/g_stage[10].u_stage_gat
 at its west end and dropped a V1 there, 18 nm corner to corner from the pin's V1 at 0.248 to 0.266 um (the rule
 asks 23 nm). Backend-5a's violation, at (146.83, 143.47), is at the east end of the same pin of
 ``u_history/u_read_gate/u_icg_15``, the same cell mirrored. The router's rules do not hold V1.S.2; no fix was
-tried.
+tried. All 398 clock gates of the layout are ``ICGx8DC_ASAP7_75t_SL``, and the ``CLK`` pin of every ICG size in the
+kit's LEF has V1 vias of its own, so a change of size alone would not remove the pattern.
 
 Own checks
 ----------

@@ -72,8 +72,9 @@ Open:
   125 of 621 windows that the deck runs on. It lies at the `CLK` pin of a clock gate, `ICGx8DC_ASAP7_75t_SL`: the
   router dropped its V1 on the pin's M1 end, 18 nm corner to corner from the V1 that the cell's pin has on its own
   M2 spine. Backend-5a's one violation was at the other end of the same pin of another `ICGx8DC`. The router's
-  rules do not hold V1.S.2, and no fix has been tried; the cell as a clock gate, or the pin's access, is where a
-  fix would start. Three more draws of 125 windows (`--only drc --seed 1` to `3`) found no other violation;
+  rules do not hold V1.S.2, and no fix has been tried. All 398 clock gates are `ICGx8DC_ASAP7_75t_SL`, and the `CLK`
+  pin of every ICG size in the kit has V1 vias of its own, so a change of size alone would not remove the pattern;
+  the pin's access in the router is where a fix would start. Three more draws of 125 windows (`--only drc --seed 1` to `3`) found no other violation;
   two of them drew this one's window.
 - Clock-pin slew at SS and FF (the clock tree check; sign-off reads it at TT, where it passes): 20 and 14 pins over
   60 ps on the final extraction, worst 125.6 ps at SS at the APB tree's leaf buffer `apb_leaf_8`. The drivers are
