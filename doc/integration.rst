@@ -15,7 +15,8 @@ Views
 
 ``make views`` writes the hand-off views from the final database of the flow folder that ``FLOW_DIR`` names, into
 its ``views/`` folder or into ``VIEWS_DIR``. It then checks the LEF against the pin table and every timing
-model against the flat block, and fails if a check fails. On backend-5f it took 16 minutes on four processes, beside other checks.
+model against the flat block, and fails if a check fails. On backend-5f it took 16 minutes on four processes,
+beside other checks.
 
 =========================== ===================================================================================
 File                        Contents
@@ -82,8 +83,7 @@ Clock        Period  Source             Latency from the pin to the registers, S
 The latencies are those of the models' clock-tree arcs, without on-chip variation. In the rate modes the other link
 clock reaches only the clock switch's own flops, about 15 ps behind its pin at SS and 10 ps at FF. The clock tree
 check reads the latest register 327.4 ps after the ``lclk_hi`` pin at SS, with a skew of 61.2 ps; why the models'
-arcs reach 392 ps was not read. The two link clocks are asynchronous to
-each other and to ``pclk``.
+arcs reach 392 ps was not read. The two link clocks are asynchronous to each other and to ``pclk``.
 
 The core clock is made inside the block by a glitch-free switch between ``lclk_hi`` and ``lclk_lo``. Each half of
 the switch hands over through synchronizers clocked by its own link clock, so the switch needs both clocks from the
@@ -127,8 +127,8 @@ Port budgets
 
 The block was closed with these port delays, in percent of the period of the port's clock. They count from the
 mean arrival of that clock at the block's registers, not from its pin, so that the block's own insertion delay
-(about 300 ps at SS, in both rate modes, by the clock tree check) is the expander's to match. The minimum delays are 0,
-so the hold side of every synchronous port is closed with the data changing at the mean clock arrival.
+(about 300 ps at SS, in both rate modes, by the clock tree check) is the expander's to match. The minimum delays
+are 0, so the hold side of every synchronous port is closed with the data changing at the mean clock arrival.
 
 ========================================= ========== ========= ========== ======= ===============================
 Ports                                     Clock      Input max Output max Load    Note
@@ -248,11 +248,11 @@ The errors are those of ``rate64``. The ``rate32`` models have the same worst er
 should add the error to its setup margin there, or time those paths on the netlist with its SPEF.
 
 A Liberty arc holds one clock to output, and the model writer takes the latest. The earliest, which hold at the
-receiving side needs, is reported by the check and not compared. At SS it is up to 30 ps before the model's at the
-core outputs (``evt_kind[1]``) and 411 ps at the APB outputs (``apb_prdata[7]``); at FF 16 ps and 250 ps. Hold into the
-PHY and the link layer must allow for that, or be timed on the netlist. On backend-4i the output slews of the long-wire
-outputs reached 290 ps at their pins at SS, which the models' transition tables, taken at the driver, do not show;
-they were not measured on backend-5f.
+receiving side needs, is reported by the check and not compared. At SS it is up to 30 ps before the model's at
+the core outputs (``evt_kind[1]``) and 411 ps at the APB outputs (``apb_prdata[7]``); at FF 16 ps and 250 ps. Hold
+into the PHY and the link layer must allow for that, or be timed on the netlist. On backend-4i the output slews of
+the long-wire outputs reached 290 ps at their pins at SS, which the models' transition tables, taken at the driver,
+do not show; they were not measured on backend-5f.
 
 What was not checked
 --------------------
@@ -267,8 +267,8 @@ the block has not been built whole from one commit.
 * The SRAMs have typical-only Liberty views, so every timing and power figure through them is an estimate.
 * The SRAMs have no layout in the kit. DRC and LVS take them as their LEF pins.
 * The DRC deck ran on 125 of the die's 621 windows, drawn at random; beyond the V1.S.2 violation it found nothing
-  outside the rules that stock blocks break too. Three more draws of
-  125 windows each, with other seeds, found no other violation.
+  outside the rules that stock blocks break too. Three more draws of 125 windows each, with other seeds, found no
+  other violation.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
 * The kit has no antenna rules, so none were checked.
 * Scan capture, with ``scan_en`` low on ``scan_clk``, was not timed: shift mode drops the hold check at the scan
