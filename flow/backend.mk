@@ -95,20 +95,28 @@ $(GRT_SHIFT_ODB): $(STAMPS)/grt_shift.hash | $(GRT_PORT_ODB)
 
 # 11 detailed route
 $(STAMPS)/drt.hash: $(STAMPS)/grt_shift.hash FORCE
-	$(call stage_hash,$< $(COMMON_TCL) flow/drt.tcl,$(DRT_END_ITERATION))
+	$(call stage_hash,$< $(COMMON_TCL) flow/drt_route.tcl flow/pin_access.tcl flow/drt.tcl,$(DRT_END_ITERATION))
 
-# run_stage with a time limit
+# The route (flow/drt_route.tcl, without the timing libraries) and its timing (flow/drt.tcl), each with
+# the time limit; the stage's peak is the larger of the two.
 $(DRT_ODB): $(STAMPS)/drt.hash | $(GRT_SHIFT_ODB)
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)/runtime
 	@echo "stage 11_drt"
 	@start=$$(date +%s); \
-	IN_ODB=$(GRT_SHIFT_ODB) OUT_ODB=$@.tmp $(PEAK_MEMORY) -o $(FLOW_REPORTS)/runtime/11_drt.peak \
+	IN_ODB=$(GRT_SHIFT_ODB) OUT_ODB=$@.route $(PEAK_MEMORY) -o $(FLOW_REPORTS)/runtime/11_drt_route.peak \
 		timeout $(DRT_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) \
-		-log $(FLOW_LOGS)/11_drt.log flow/drt.tcl > $(FLOW_LOGS)/11_drt.out 2>&1 || { \
+		-log $(FLOW_LOGS)/11_drt.log flow/drt_route.tcl > $(FLOW_LOGS)/11_drt.out 2>&1 || { \
 		grep -h -E "ERROR|Error" $(FLOW_LOGS)/11_drt.out | tail -5; \
 		echo "stage 11_drt failed or ran past $(DRT_TIMEOUT) s, see $(FLOW_LOGS)/11_drt.log"; exit 1; }; \
-	mv -f $@.tmp $@; \
-	echo "11_drt $$(( $$(date +%s) - start )) s, peak $$(( $$(cat $(FLOW_REPORTS)/runtime/11_drt.peak) / 1024 )) MB," \
+	IN_ODB=$@.route OUT_ODB=$@.tmp $(PEAK_MEMORY) -o $(FLOW_REPORTS)/runtime/11_drt_timing.peak \
+		timeout $(DRT_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) \
+		-log $(FLOW_LOGS)/11_drt_timing.log flow/drt.tcl > $(FLOW_LOGS)/11_drt_timing.out 2>&1 || { \
+		grep -h -E "ERROR|Error" $(FLOW_LOGS)/11_drt_timing.out | tail -5; \
+		echo "stage 11_drt's timing failed or ran past $(DRT_TIMEOUT) s, see $(FLOW_LOGS)/11_drt_timing.log"; \
+		exit 1; }; \
+	mv -f $@.tmp $@; rm -f $@.route; \
+	peak=$$(cat $(FLOW_REPORTS)/runtime/11_drt_route.peak $(FLOW_REPORTS)/runtime/11_drt_timing.peak | sort -n | tail -1); \
+	echo "11_drt $$(( $$(date +%s) - start )) s, peak $$(( $$peak / 1024 )) MB," \
 		"$(THREADS) threads" > $(FLOW_REPORTS)/runtime/11_drt.txt
 
 # 11.2 timing ECO on the routed layout by Vt swaps, with the detailed route's time limit

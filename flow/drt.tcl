@@ -1,21 +1,9 @@
-# Detailed route of cte, then timing on the extracted layout
+# Timing of cte's detailed route on the extracted layout. The route itself runs before, in an openroad of
+# its own without the timing libraries (flow/drt_route.tcl), and this stage reads its database.
 
 source flow/common.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {![grt::have_routes]} {
-  utl::error FLW 70 "$::env(IN_ODB) holds no global route"
-}
-
-# A set end iteration stops the router early, with what violations are left.
-set route_args {}
-if {$::env(DRT_END_ITERATION) != ""} {
-  lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
-}
-detailed_route -output_drc $report_dir/drt_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_args
-
-# The technology has no antenna rules, so this only confirms that none apply.
-check_antennas -report_file $report_dir/drt_antennas.txt
 
 if {![file readable $report_dir/drt_drc.rpt]} {
   utl::error FLW 71 "the router wrote no violation report"
