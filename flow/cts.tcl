@@ -420,6 +420,15 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[$root getNet] getName] -lo
   -buffer_name core_clock_root
 set core_net [$root getNet]
 
+# The APB clock mux, an AO22x2 at the north edge beside the pclk and scan_clk pins, drove the 85 um to the
+# APB tree's first buffer on backend-5g's second tree, and that buffer's input read 151 ps at SS
+# (clock-pin limit 60). A strong buffer beside the mux drives the wire, as at the core tree's root.
+set apb_mux_output [pin [$block findInst u_pclk_mux/u_mux] Y]
+lassign [$apb_mux_output getAvgXY] found x y
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[$apb_mux_output getNet] getName] \
+  -location [list [um $x] [um $y]] -buffer_name apb_clock_root
+set apb_net [$apb_mux_output getNet]
+
 # scan branch
 # In shift mode scan_clk reaches the root OR from its gate by the north edge. The
 # wire runs down the channel beside the log SRAMs and then east along the centre
@@ -443,6 +452,10 @@ for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
   insert_buffer -buffer_cell $clock_buffer -net [[$scan_driver getNet] getName] \
     -location [list [um $x] [um $y]] -buffer_name scan_clock_buffer_$step
 }
+# The gate itself, an AND2x2, drove the wire to the first of them, 51 um, and its output read 67.5 ps at
+# SS in shift mode on backend-5g's first tree (clock-pin limit 60). A buffer beside the gate takes the wire.
+insert_buffer -buffer_cell $clock_buffer -net [[$scan_driver getNet] getName] \
+  -location [list [um $x1] [um $y1]] -buffer_name scan_clock_buffer_0
 
 # SLVT trees
 # The trees are built in the main Vt and swapped to SLVT here, cell for cell on
@@ -578,6 +591,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+
 # Tree clocks off; the mode's own constraints follow, against the built tree.
 delete_clock [get_clocks {core_tree apb_tree}]
 global_connect
@@ -590,6 +604,161 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 check_constraints
 set_propagated_clock [all_clocks]
+
+# clock nets split for slew
+# Sizing ends at BUFx24. On backend-5f's final extraction 20 clock pins were still over the 60 ps limit at
+# SS, worst 125.6 ps at an APB leaf buffer 150 um north of its BUFx24 driver, the others on nets of five to
+# nine loads up to 60 um apart and on two SRAM feed wires. The placement estimate, read on that final
+# layout, gave 203 ps at the APB leaf and read at or above the extraction at 16 of the 20 pins, so the
+# estimate here sees these nets. Each tree net whose loads still read more than 50 ps then takes a step:
+# - a driver below BUFx24 takes the next size;
+# - a BUFx24 with two or more loads has them cut in two at the widest gap along the longer side of their
+#   box, and the half farther from it moves to a clone, fed from the driver's input net and placed at that
+#   half's centre, or halfway to it when the centre is more than 60 um away. A clone keeps its loads'
+#   depth in the tree, so their insertion delay and skew stay close. The driver stays where it is: on
+#   backend-5g's first tree, moved to its nearer half, the APB tree's first buffer went 54 um from the mux
+#   that drives it, whose output then read 229 ps. Where the driver's input comes from a gate rather than
+#   a buffer (the clock mux, the switch), a gate's wire would grow, so the far half takes a repeater
+#   driven by the driver instead, one level lower;
+# - a BUFx24 with one load takes a repeater of its own size halfway along the wire.
+# The step runs against the mode's own constraints, so that its slews are the ones that the clock tree
+# check reads: with the builder's clocks from the tree's root, backend-5g's first tree read 50 ps or less
+# where the check read 64.
+# The core tree's root net, from the buffer beside the root OR at the east edge to the tree's top mid-die
+# (one load, 110 um), is left as it is. On backend-5f's final layout it read 68.0 ps on this estimate and
+# 58.4 ps on the extraction. A repeater halfway, tried on backend-5g's third tree, took the insertion delay at
+# SS from 317.9 to 336.1 ps on the estimate (limit 350), where backend-5f's extraction read 7.1 ps above
+# its estimate.
+proc load_pins {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [load_pins $net] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property [get_pins [pin_name $iterm]] $property]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+set split_limit 50.0
+set split_reach [dbu 60.0]
+set split_rounds 6
+set clones_made 0
+set repeaters_made 0
+set root_loads [load_pins $core_net]
+if {[llength $root_loads] != 1 || [[[lindex $root_loads 0] getInst] findITerm Y] == "NULL"} {
+  utl::error FLW 58 "the root OR drives [llength $root_loads] pins, not the root buffer alone"
+}
+set root_net [[[[lindex $root_loads 0] getInst] findITerm Y] getNet]
+for {set round 0} {$round < $split_rounds} {incr round} {
+  estimate_parasitics -placement
+  set steps 0
+  foreach net [concat [lindex [tree_below $core_net] 1] [lindex [tree_below $apb_net] 1] \
+      [lindex [tree_below [$scan_driver getNet]] 1]] {
+    set driver [driver_of $net]
+    if {$net == $root_net || $driver == {} || [worst_load_slew $net] <= $split_limit
+        || ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> size vt]} {
+      continue
+    }
+    set next [lsearch -exact $clock_sizes $size]
+    if {$next >= 0 && $next < [llength $clock_sizes] - 1} {
+      $driver swapMaster [$db findMaster [lindex $clock_sizes [expr {$next + 1}]]_ASAP7_75t_$vt]
+      incr steps
+      continue
+    }
+    if {$size != "BUFx24"} {
+      continue
+    }
+    lassign [inst_centre $driver] dx dy
+    set sinks [sink_list $net]
+    if {[llength $sinks] == 1} {
+      lassign [lindex $sinks 0] iterm sx sy
+      set repeater [odb::dbInst_create $block [$driver getMaster] clock_repeater_$repeaters_made]
+      set repeated [odb::dbNet_create $block clock_repeater_net_$repeaters_made]
+      $repeated setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $repeated
+      move_to $iterm $repeated
+      place_at $repeater [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}]
+      incr repeaters_made
+      incr steps
+      continue
+    }
+    # the widest gap along the longer side of the loads' box
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut 1
+    set gap -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+    set halves [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+    set distances [lmap half $halves {
+      lassign [group_centre $half] cx cy
+      expr {abs($cx - $dx) + abs($cy - $dy)}
+    }]
+    set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+    set far [expr {1 - $near}]
+    set upper [driver_of [[$driver findITerm A] getNet]]
+    set from_buffer [expr {$upper != {} && [regexp {^BUFx} [[$upper getMaster] getName]]}]
+    set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$clones_made]
+    set cloned [odb::dbNet_create $block [$net getName]_split_$clones_made]
+    $cloned setSigType CLOCK
+    if {$from_buffer} {
+      [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    } else {
+      [$clone findITerm A] connect $net
+    }
+    [$clone findITerm Y] connect $cloned
+    foreach sink [lindex $halves $far] {
+      move_to [lindex $sink 0] $cloned
+    }
+    lassign [group_centre [lindex $halves $far]] cx cy
+    if {[lindex $distances $far] > $split_reach} {
+      set cx [expr {($dx + $cx) / 2}]
+      set cy [expr {($dy + $cy) / 2}]
+    }
+    place_at $clone $cx $cy
+    incr clones_made
+    incr steps
+  }
+  puts "clock nets split for slew, round $round: $steps steps"
+  if {$steps == 0} {
+    break
+  }
+  legalize
+}
+estimate_parasitics -placement
+set left [lmap net [concat [lindex [tree_below $core_net] 1] [lindex [tree_below $apb_net] 1] \
+  [lindex [tree_below [$scan_driver getNet]] 1]] {
+  expr {[worst_load_slew $net] > $split_limit ? [$net getName] : [continue]}
+}]
+puts "clock nets split for slew: $clones_made clones or repeaters of a half, $repeaters_made repeaters;\
+  [llength $left] nets still over $split_limit ps on the estimate: [lrange $left 0 9]"
 
 set pre_setup [sta::worst_slack -corner slow -max]
 set pre_hold [sta::worst_slack -corner fast -min]
