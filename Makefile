@@ -47,19 +47,19 @@ include flow/views.mk
 early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-# Every result from the sources: the flow to GDS, the full sign-off run and the project's own checks.
-# Each check runs even when one before it fails, and the target fails at the end if any did.
+# Every result from the sources: the flow to GDS, the full sign-off run and the project's own checks. The
+# sign-off run and the own checks run side by side (SIGNOFF_JOBS at once, each check's log kept whole), each
+# runs even when another fails, and the target fails at the end if any did.
 SIGNOFF_OWN := check-clock-tree check-final test-scan-flush test-gate-xprop test-reset-sweep test-gate-cases \
 	test-rate-switch test-xprop check-clock-tree-cases test-logger-saturation test-logger-saturation-case \
 	check-switch-gating check-switch-gating-case views check-views-cases test-logger-count check-eco-cases
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff-run
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full
 signoff: finish
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full || status=1; \
-	for target in $(SIGNOFF_OWN); do \
-		$(MAKE) --no-print-directory $$target CLOCK_CHECK_ODB=$(FINAL_ODB) CLOCK_CHECK_SPEF=$(FINAL_SPEF) GATE_ODB=$(FINAL_ODB) \
-			|| { echo "FAIL $$target"; status=1; }; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-run $(SIGNOFF_OWN) \
+		CLOCK_CHECK_ODB=$(FINAL_ODB) CLOCK_CHECK_SPEF=$(FINAL_SPEF) GATE_ODB=$(FINAL_ODB)
 
 # placed checks on the final layout, SLVT share included
 check-final: $(FINAL_ODB)

@@ -70,8 +70,9 @@ export QT_QPA_PLATFORM := offscreen
 define stage_hash
 	@mkdir -p $(STAMPS)
 	@cat $(1) > /dev/null
-	@{ for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+	@# a temporary of its own, so that two makes reading one flow folder at once do not race on it
+	@new=$@.new.$$$$; { for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } | sha256sum > $$new; \
+		cmp -s $$new $@ && rm -f $$new || mv -f $$new $@
 endef
 
 # One openroad stage: $(1) script, $(2) input database, $(3) output database, $(4) stage name
