@@ -59,7 +59,12 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full
 signoff: finish
 	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-run $(SIGNOFF_OWN) \
-		CLOCK_CHECK_ODB=$(FINAL_ODB) CLOCK_CHECK_SPEF=$(FINAL_SPEF) GATE_ODB=$(FINAL_ODB)
+		CLOCK_CHECK_ODB=$(FINAL_ODB) CLOCK_CHECK_SPEF=$(FINAL_SPEF) GATE_ODB=$(FINAL_ODB) SIGNOFF_ORDERED=1
+# Inside make signoff, the checks that read the sign-off run's timing reports or the views wait for them.
+ifeq ($(SIGNOFF_ORDERED),1)
+check-switch-gating check-switch-gating-case: signoff-run
+check-views-cases: views
+endif
 
 # placed checks on the final layout, SLVT share included
 check-final: $(FINAL_ODB)
