@@ -28,6 +28,8 @@ backend-5c    in detailed route  +27.2 (GR)   0.0 (GR)     +11.7 (GR)  0        
 backend-5d    in detailed route  -2.7 (GR)    -2.7 (GR)    +10.0 (GR)  0          243  225.0 x 270.0 um
 backend-5e    in detailed route  -0.2 (GR)    -0.2 (GR)    +10.8 (GR)  0          3675 225.0 x 270.0 um
 backend-5f    GDS                +59.2 (ECO)  0.0 (ECO)    +8.9 (ECO)  0          0    225.0 x 270.0 um, 73,161 cells
+backend-5g    clock tree         +71.0 (tree) 0.0 (tree)   +3.7 (tree) \-         \-   225.0 x 270.0 um, 78,155 cells
+backend-6     GDS                +60.0 (DR)   0.0 (DR)     +8.1 (DR)   0          0    225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -48,8 +50,10 @@ from its global-route stage, with ``rate64``'s own input delays; its DRC column 
 stopped. Backend-5d's are read as backend-5c's, its DRC column after the route's 18th round, when the stage ran
 past its time limit. Backend-5e's are read as backend-5d's, its DRC column after the route's
 17th round, when it was stopped in its 18th. Backend-5f's are read as backend-5a's (a first detailed route was
-stopped in round 2; the second ran to its end from the same database). The other runs' timing columns are from the tree stage, with placement
-parasitics.
+stopped in round 2; the second ran to its end from the same database). Backend-5g's row is its fourth tree, the
+committed one. Backend-6's timing is from its detailed-route stage, on that stage's extraction (``(DR)``), since its
+build was lost with the machine before its sign-off ended; its DRC column is the router's count at the end. The
+other runs' timing columns are from the tree stage, with placement parasitics.
 
 Records:
 
@@ -88,3 +92,6 @@ Records:
 * Sixth closure pass (backend-5f): the scan chains ordered by clock net after the clock tree, the shift-mode delay
   cells that it saves, the global route of that flow, and its final layout: detailed route, ECO, GDS, sign-off and
   the own checks.
+* Seventh closure pass (backend-5g, backend-6, backend-7): the clock-pin slew's causes, the estimate against the
+  extraction at the clock pins, seven trees with their nets split for slew, the clock gates' pins reached on M2
+  for V1.S.2, and the runs from a clean checkout.
