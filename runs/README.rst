@@ -30,6 +30,7 @@ backend-5e    in detailed route  -0.2 (GR)    -0.2 (GR)    +10.8 (GR)  0        
 backend-5f    GDS                +59.2 (ECO)  0.0 (ECO)    +8.9 (ECO)  0          0    225.0 x 270.0 um, 73,161 cells
 backend-5g    clock tree         +71.0 (tree) 0.0 (tree)   +3.7 (tree) \-         \-   225.0 x 270.0 um, 78,155 cells
 backend-6     GDS                +60.0 (DR)   0.0 (DR)     +8.1 (DR)   0          0    225.0 x 270.0 um
+backend-7     GDS                +60.0 (ECO)  0.0 (ECO)    +8.1 (ECO)  0          0    225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -52,7 +53,8 @@ past its time limit. Backend-5e's are read as backend-5d's, its DRC column after
 17th round, when it was stopped in its 18th. Backend-5f's are read as backend-5a's (a first detailed route was
 stopped in round 2; the second ran to its end from the same database). Backend-5g's row is its fourth tree, the
 committed one. Backend-6's timing is from its detailed-route stage, on that stage's extraction (``(DR)``), since its
-build was lost with the machine before its sign-off ended; its DRC column is the router's count at the end. The
+build was lost with the machine before its sign-off ended; its DRC column is the router's count at the end. Backend-7's
+timing is from its ECO stage's report, on that stage's extraction (``(ECO)``). The
 other runs' timing columns are from the tree stage, with placement parasitics.
 
 Records:

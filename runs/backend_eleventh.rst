@@ -133,4 +133,23 @@ was not read on it.
 Backend-7
 ---------
 
-To be read at the end of the run.
+The flow of commit 7373bdb from a clean checkout with an empty ``build/``, at 8 threads. Its figures are those of
+backend-6 in every stage report that both runs wrote (read from ``FLOW_DIR/reports``):
+
+- Tree stage: setup +71.0 ps at SS (before repair -935.1), hold +3.7 ps at FF (before repair -50.6), 804 core-tree
+  cells for 11,551 sinks, 17 in the APB tree, 78,155 cells, 24.7% SLVT, no slew or capacitance miss.
+- Global route: no overflow, 51 clock drivers upsized, setup +31.7 ps (before repair +5.1), hold +8.9 ps (before
+  repair -8.7).
+- Detailed route: the same 22 rounds and counts per round as backend-6, ending at 0; 398 clock gates back on the
+  kit's masters; no antenna pin violation; setup +60.0 ps at SS, hold +8.1 ps at FF, 76,934 routed nets.
+- ECO: 2 Vt swaps for slew (two output buffers, L to SL), setup and hold unchanged. Shift-mode ECO: 276
+  chain-only cells, 1 swap, hold at FF from -1.3 to +2.1 ps.
+
+So the flow repeats exactly at a fixed thread count from a clean checkout. Its times did not: on this machine the
+tree stage took 761 s (with a CI run beside it), the global route 5,294 s (backend-6: 2,446 s), the detailed route
+10,199 s at a peak of 39.7 GB (backend-6: 6,072 s and 39.9 GB), the ECO 418 s and the shift-mode ECO 156 s, and
+the finish 189 s. The cause of the slower global and detailed route was not read; both ran with no other job on
+the machine after the first minutes of the global route.
+
+Its ``make signoff`` started on the final layout with every stage up to date, so no stage was rebuilt. Its
+results are below if the run ended before this record was written; otherwise they were not read.

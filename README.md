@@ -11,15 +11,17 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-The block is not signed off. The figures below are from backend-5f (`build/flow_n`, the flow of commit 867eec7,
-`runs/backend_tenth.rst`), the last run to reach GDS and sign-off, except where another is named; its hand-off
-views and own checks ran with the checks of commit 1d040e0. Its stages to the clock tree are backend-5b's
-databases, kept with `make -o`, so it is a run of that flow from the stage after the tree, and no clean checkout has
-run it whole. `signoff run signoff/cte.toml -D flow=build/flow_n` on its final layout reads SIGNOFF OPEN: 27
-checks pass, and the only miss is one DRC violation of rule V1.S.2, listed in `signoff/pending`
-(`runs/signoff_backend_5f.txt`). Of the own checks run by `make signoff`, all pass but the clock tree check's
-clock-pin slew at SS and FF. Every stage ran at the Makefile's 8 threads; the detailed route took 102 minutes and
-peaked at 40.6 GB.
+The block is not signed off. The latest run, backend-7, is the flow of commit 7373bdb from a clean checkout with an
+empty `build/`, every stage at the Makefile's 8 threads (`runs/backend_eleventh.rst`). It reached GDS with the same
+figures as backend-6 in every stage report: no global-route overflow, no detailed-route violation after 22 rounds,
+setup +60.0 ps at SS and hold +8.1 ps at FF on the ECO stage's extraction, shift-mode hold +2.1 ps at FF; the
+detailed route took 170 minutes and peaked at 39.7 GB. Its `make signoff` had not ended when these figures were
+written, so its sign-off verdict and own checks were not read. The sign-off figures below are from backend-5f
+(`build/flow_n`, the flow of commit 867eec7, `runs/backend_tenth.rst`), except where another run is named; its
+stages to the clock tree are backend-5b's databases, kept with `make -o`. `signoff run` on its final layout read
+SIGNOFF OPEN: 27 checks pass, and the only miss was one DRC violation of rule V1.S.2, whose fix (the clock gates'
+pins reached on M2) is in backend-7's detailed route (`runs/signoff_backend_5f.txt`). Of the own checks, all
+passed on backend-5f but the clock tree check's clock-pin slew at SS and FF.
 
 Backend-5f orders the scan chains by clock net after the tree, which took the links between clock nets from 8,423
 to 824 and the hold cells of the route stages from 5,486 (backend-5d) to 1,922. Its global route had no overflow
@@ -68,18 +70,16 @@ power and ir among them, and the own checks pass but one (below).
 
 Open:
 
-- DRC: one V1.S.2 violation (corner-to-corner spacing of two V1 vias with M2 end-caps) at (76.68, 157.31), in the
-  125 of 621 windows that the deck runs on. It lies at the `CLK` pin of a clock gate, `ICGx8DC_ASAP7_75t_SL`: the
-  router dropped its V1 on the pin's M1 end, 18 nm corner to corner from the V1 that the cell's pin has on its own
-  M2 spine. Backend-5a's one violation was at the other end of the same pin of another `ICGx8DC`. The router's
-  rules do not hold V1.S.2, and no fix has been tried. All 398 clock gates are `ICGx8DC_ASAP7_75t_SL`, and the `CLK`
-  pin of every ICG size in the kit has V1 vias of its own, so a change of size alone would not remove the pattern;
-  the pin's access in the router is where a fix would start. Three more draws of 125 windows (`--only drc --seed 1` to `3`) found no other violation;
-  two of them drew this one's window.
-- Clock-pin slew at SS and FF (the clock tree check; sign-off reads it at TT, where it passes): 20 and 14 pins over
-  60 ps on the final extraction, worst 125.6 ps at SS at the APB tree's leaf buffer `apb_leaf_8`. The drivers are
-  already `BUFx24_ASAP7_75t_SL`; the nets are long (up to 182 um across their loads), so a fix needs more buffers
-  on the tree, which only a new tree and route can give.
+- DRC: backend-5f had one V1.S.2 violation (corner-to-corner spacing of two V1 vias with M2 end-caps) at the `CLK`
+  pin of a clock gate, `ICGx8DC_ASAP7_75t_SL`, where the router dropped its V1 on the pin's M1 end 18 nm from the
+  cell's own V1. The detailed route now reaches every clock gate's `CLK` and `GCLK` on M2 alone (commit 2af6b6d);
+  whether the violation is gone is read only by sign-off's DRC on backend-7, which had not ended.
+- Clock-pin slew at SS and FF (the clock tree check; sign-off reads it at TT, where it passes): on backend-5f 20
+  and 14 pins over 60 ps on the final extraction, worst 125.6 ps at SS at the APB tree's leaf buffer `apb_leaf_8`.
+  Three attempts are recorded: smaller leaves and sizing (backend-5a), sizing on the global route (backend-5b), and
+  nets split by clones and repeaters after sizing (backend-5g, in backend-7's tree stage, 1 pin over on the
+  placement estimate). The estimate reads below the extraction at every one of those pins, and splits read on the
+  fitted RC cost the tree stage its hold and slew (`runs/backend_eleventh.rst`). Backend-7's figure was not read.
 - ECO with insertion: a detailed route of the changed nets needs as much memory as the first route, because the
   router keeps a quarter of the die's windows at once. A trial stage with 28-cell windows stayed under 17.3 GB but
   left 5,773 violations, and its repair rounds passed 28 GB (`runs/eco_memory.rst`). The flow's ECO swaps Vt only;
@@ -92,8 +92,10 @@ Open:
 - The timing models' clock-tree arcs give `lclk_hi` up to 392.4 ps at SS, where the clock tree check reads 327.4 ps
   to the latest register; the difference was not read. `apb_penable` and `apb_paddr[1:0]` have no timed path in any
   mode, since the APB logic does not read them.
-- Backend-5f is a mixed run: its stages to the clock tree are backend-5b's databases, of the flow of that time. No
-  `make signoff` from a clean checkout has been run, and no release note written.
+- No `make signoff` from a clean checkout has been read to its end, and no release note written: backend-7's
+  stages ran whole from a clean checkout, and its sign-off was still running.
+- The global and detailed route of backend-7 took 2.2 and 1.7 times as long as backend-6's with the same figures;
+  the cause was not read.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
   staging word's wiring into both table channels, the SI hold exception that rests on the equivalence proof, the
   Verilator-only bench, and the saturation-flag mutant that sign-off's mutants check still lists.
@@ -108,7 +110,7 @@ Open:
 | `make place` | ORFS synthesis, then the project's Tcl stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
 | `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), fill and the GDS |
-| `make signoff` | the flow to GDS, the full `signoff run`, then every own check on the final database, the switch's gating report and the hand-off views (hours, outside CI) |
+| `make signoff` | the flow to GDS, then the full `signoff run` and every own check on the final database side by side, the switch's gating report and the hand-off views among them (hours, outside CI) |
 | `make views` | the hand-off views of the final layout in `FLOW_DIR/views`: GDS, LEF, a Liberty model per mode at SS and FF, netlists, SPEF, the signed-off SDC of each mode and the pin table `cte_pins.csv`, with the checks of the LEF and of each model against the flat block |
 | `make check-eco-cases` | the ECO stage on the routed database edited by each `tests/cases/eco_guard_*.sed`, which must stop it with the message that the case names (part of `make signoff`) |
 | `make check-switch-gating` | the setup and hold slack of the clock switch's enables, per half at SS and FF, from the sign-off run's timing reports |
