@@ -151,5 +151,16 @@ tree stage took 761 s (with a CI run beside it), the global route 5,294 s (backe
 the finish 189 s. The cause of the slower global and detailed route was not read; both ran with no other job on
 the machine after the first minutes of the global route.
 
-Its ``make signoff`` started on the final layout with every stage up to date, so no stage was rebuilt. Its
-results are below if the run ended before this record was written; otherwise they were not read.
+Its ``make signoff`` (checks of commit 5351f29) started on the final layout with every stage up to date, so no
+stage was rebuilt. Sign-off reads SIGNOFF FAIL (``runs/signoff_backend_7.txt``): 27 checks pass, slack (setup
++60.0 ps, hold +1.3 ps), electrical, clocks and drc among them, so backend-5f's V1.S.2 violation is gone. The
+routing check stops with DRT-1011: no access point for ``u_checker/u_compare/u_align_gate/u_icg/GCLK`` when it reads
+the route back on the kit's masters. That is the M2-only access of commit 2af6b6d meeting the kit's pin access; it
+is not fixed, and not read further.
+
+The clock tree check on the final extraction: skew 55.4 ps and insertion 324.0 ps from ``lclk_hi`` (55.4 and
+325.0 ps from ``lclk_lo``), and one clock pin over 60 ps in every mode, 71.5 ps at SS and 70.6 ps at FF at
+``clkbuf_0_apb_clk_split_7/A`` (backend-5f: 20 pins at SS and 14 at FF, worst 125.6 ps, skew 61.2 ps, insertion
+327.4 ps). The other own checks pass but the saturation proof's bad case, whose PDR engine returned FAIL at the
+case's 600 s limit under ``make signoff``'s load, before it wrote the expected failed assertion (``make ci`` ran
+it alone and it passed).

@@ -12,16 +12,15 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 ## Status
 
 The block is not signed off. The latest run, backend-7, is the flow of commit 7373bdb from a clean checkout with an
-empty `build/`, every stage at the Makefile's 8 threads (`runs/backend_eleventh.rst`). It reached GDS with the same
-figures as backend-6 in every stage report: no global-route overflow, no detailed-route violation after 22 rounds,
-setup +60.0 ps at SS and hold +8.1 ps at FF on the ECO stage's extraction, shift-mode hold +2.1 ps at FF; the
-detailed route took 170 minutes and peaked at 39.7 GB. Its `make signoff` had not ended when these figures were
-written, so its sign-off verdict and own checks were not read. The sign-off figures below are from backend-5f
-(`build/flow_n`, the flow of commit 867eec7, `runs/backend_tenth.rst`), except where another run is named; its
-stages to the clock tree are backend-5b's databases, kept with `make -o`. `signoff run` on its final layout read
-SIGNOFF OPEN: 27 checks pass, and the only miss was one DRC violation of rule V1.S.2, whose fix (the clock gates'
-pins reached on M2) is in backend-7's detailed route (`runs/signoff_backend_5f.txt`). Of the own checks, all
-passed on backend-5f but the clock tree check's clock-pin slew at SS and FF.
+empty `build/`, every stage at the Makefile's 8 threads (`make finish`, then `make signoff` with the checks of
+commit 5351f29, which rebuilt no stage; `runs/backend_eleventh.rst`, `runs/signoff_backend_7.txt`). It reached GDS
+with the same figures as backend-6 in every stage report: no global-route overflow, no detailed-route violation
+after 22 rounds, setup +60.0 ps at SS and hold +8.1 ps at FF on the ECO stage's extraction. Its sign-off reads
+SIGNOFF FAIL: 27 checks pass, drc among them (backend-5f's V1.S.2 violation is gone), and the routing check stops
+with DRT-1011 (no access point for the `GCLK` pin of the clock gate `u_checker/u_compare/u_align_gate/u_icg`),
+a consequence of the detailed route's M2-only access to the clock gates' pins, not yet fixed. Of the own checks,
+the clock tree check fails on one clock pin over 60 ps (71.5 ps at SS, 70.6 ps at FF) and the saturation proof's
+bad case ran past its 10-minute limit beside the other checks; the rest pass. Rows below name their run.
 
 Backend-5f orders the scan chains by clock net after the tree, which took the links between clock nets from 8,423
 to 824 and the hold cells of the route stages from 5,486 (backend-5d) to 1,922. Its global route had no overflow
@@ -39,17 +38,17 @@ The clock-pin slew at SS and FF is better (20 pins over 60 ps at SS against 33) 
 | outline | 225.0 x 270.0 um, at most 61,000 um2 | 225.018 x 270.0 um (60,755 um2), 56.16% at the floorplan | backend-5f, placement check |
 | global route overflow | none | 0 after 27 rip-up rounds | backend-5f |
 | detailed route violations | none | 0 after 22 rounds | backend-5f |
-| setup, sign-off | not negative | +59.2 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | backend-5f, sign-off `slack` |
-| hold, sign-off | not negative | +8.9 ps at FF in `rate64` and `rate32`; +5.8 ps at FF in `shift` | backend-5f, sign-off `slack` |
-| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 61.2 ps / 327.4 ps on the final extraction | backend-5f, `make check-clock-tree` |
-| clock-pin slew | 60 ps | sign-off at TT passes (31.5 ps); 20 pins over at SS and 14 at FF, worst 125.6 ps | backend-5f, sign-off `clocks`, `make check-clock-tree` |
+| setup, sign-off | not negative | +60.0 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | backend-7, sign-off `slack` |
+| hold, sign-off | not negative | +8.1 ps at FF in `rate64` and `rate32`; +1.3 ps at FF in `shift` (`scan_in[0]`) | backend-7, sign-off `slack` |
+| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 55.4 ps / 324.0 ps on the final extraction (`lclk_lo` 55.4 / 325.0) | backend-7, `make check-clock-tree` |
+| clock-pin slew | 60 ps | sign-off at TT passes; 1 pin over at SS and at FF, 71.5 ps at SS at `clkbuf_0_apb_clk_split_7/A` | backend-7, sign-off `clocks`, `make check-clock-tree` |
 | data slew | 320 ps | 0 pins over, worst 319.7 ps at SS | backend-5f, sign-off `electrical` |
 | port buffers | every port | every port | backend-5f, sign-off `electrical` |
 | keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | backend-5f, placement check on the final layout |
 | SLVT share | at most 35% | 26.4% of cells without fill and taps | backend-5f, placement check |
-| switch gating checks, setup / hold | not negative | `lclk_hi` half +367.2 / +66.9 ps at SS, +423.4 / +27.1 at FF; `lclk_lo` half +839.2 / +65.4 at SS, +894.4 / +26.6 at FF | backend-5f, `make check-switch-gating` |
-| timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 30.7 ps in `shift` at FF | backend-5f, `make views` |
-| DRC | none | one V1.S.2 violation in the 125 of 621 windows that the deck ran on | backend-5f, sign-off `drc` |
+| switch gating checks, setup / hold | not negative | `lclk_hi` half +366.3 / +68.0 ps at SS, +423.4 / +27.5 at FF; `lclk_lo` half +839.0 / +65.6 at SS, +894.3 / +26.7 at FF | backend-7, sign-off `slack` (`make check-switch-gating` did not run, since it waits for a passing sign-off run) |
+| timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 34.2 ps in `shift` at FF | backend-7, `make views` |
+| DRC | none | none in the 125 of 621 windows that the deck ran on; the routing check stops with DRT-1011 | backend-7, sign-off `drc`, `routing` |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | static IR drop | at most 3% per rail | 1.61% VDD, 1.58% VSS at 136.1 mW (TT) | backend-5f, sign-off `ir` |
@@ -70,16 +69,19 @@ power and ir among them, and the own checks pass but one (below).
 
 Open:
 
-- DRC: backend-5f had one V1.S.2 violation (corner-to-corner spacing of two V1 vias with M2 end-caps) at the `CLK`
-  pin of a clock gate, `ICGx8DC_ASAP7_75t_SL`, where the router dropped its V1 on the pin's M1 end 18 nm from the
-  cell's own V1. The detailed route now reaches every clock gate's `CLK` and `GCLK` on M2 alone (commit 2af6b6d);
-  whether the violation is gone is read only by sign-off's DRC on backend-7, which had not ended.
-- Clock-pin slew at SS and FF (the clock tree check; sign-off reads it at TT, where it passes): on backend-5f 20
-  and 14 pins over 60 ps on the final extraction, worst 125.6 ps at SS at the APB tree's leaf buffer `apb_leaf_8`.
-  Three attempts are recorded: smaller leaves and sizing (backend-5a), sizing on the global route (backend-5b), and
-  nets split by clones and repeaters after sizing (backend-5g, in backend-7's tree stage, 1 pin over on the
-  placement estimate). The estimate reads below the extraction at every one of those pins, and splits read on the
-  fitted RC cost the tree stage its hold and slew (`runs/backend_eleventh.rst`). Backend-7's figure was not read.
+- Routing: sign-off's routing check stops with DRT-1011 on backend-7 (no access point for the `GCLK` pin of
+  `u_checker/u_compare/u_align_gate/u_icg`). The detailed route reaches every clock gate's `CLK` and `GCLK` on M2
+  alone (commit 2af6b6d), which removed backend-5f's V1.S.2 violation (sign-off's drc passes on backend-7); the
+  check reads the route back on the kit's masters, whose pin access finds no point for that connection. Not fixed,
+  and not listed in `signoff/pending`, since whether the command or the route is at fault was not read.
+- Clock-pin slew at SS and FF (the clock tree check; sign-off reads it at TT, where it passes): on backend-7 one pin
+  over 60 ps, 71.5 ps at SS and 70.6 ps at FF at `clkbuf_0_apb_clk_split_7/A`, an APB clone that the tree stage's
+  split added (backend-5f: 20 and 14 pins, worst 125.6 ps). Three attempts are recorded: smaller leaves and sizing
+  (backend-5a), sizing on the global route (backend-5b), and nets split by clones and repeaters after sizing
+  (backend-5g, in backend-7's tree stage). Listed in `signoff/pending`.
+- The saturation proof's bad case (`make test-logger-saturation-case`) failed in backend-7's `make signoff`: its
+  PDR engine returned FAIL at the 600 s limit, beside the other checks, before it wrote the failed assertion that
+  the case expects. It passes alone and in CI; its limit under `make signoff`'s load was not changed.
 - ECO with insertion: a detailed route of the changed nets needs as much memory as the first route, because the
   router keeps a quarter of the die's windows at once. A trial stage with 28-cell windows stayed under 17.3 GB but
   left 5,773 violations, and its repair rounds passed 28 GB (`runs/eco_memory.rst`). The flow's ECO swaps Vt only;
@@ -92,8 +94,7 @@ Open:
 - The timing models' clock-tree arcs give `lclk_hi` up to 392.4 ps at SS, where the clock tree check reads 327.4 ps
   to the latest register; the difference was not read. `apb_penable` and `apb_paddr[1:0]` have no timed path in any
   mode, since the APB logic does not read them.
-- No `make signoff` from a clean checkout has been read to its end, and no release note written: backend-7's
-  stages ran whole from a clean checkout, and its sign-off was still running.
+- No release note is written and no release run was made, since sign-off fails on routing.
 - The global and detailed route of backend-7 took 2.2 and 1.7 times as long as backend-6's with the same figures;
   the cause was not read.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
