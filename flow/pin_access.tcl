@@ -112,8 +112,14 @@ proc m2_access_swap {block} {
   return $swapped
 }
 
-# Every gate back to the kit's master, then the library of the copies deleted.
+# Every gate back to the kit's master, then the library of the copies deleted. The router leaves on each
+# pin of a gate its preferred access point, which lies on the copy's pin; a gate that went back to the kit's
+# master with it kept a point on a deleted pin, and a later reader of the routed database stopped on it
+# (DRT-1011 when sign-off's routing check read backend-7's layout). So the gates' points are cleared, every
+# point of the copies' pins is deleted with them, and no pin of the block may keep one before the library
+# goes.
 proc m2_access_restore {swapped} {
+  set block [ord::get_db_block]
   set libs {}
   foreach entry $swapped {
     lassign $entry inst master
@@ -124,23 +130,48 @@ proc m2_access_restore {swapped} {
     if {[lsearch -exact $libs [$copy getLib]] < 0} {
       lappend libs [$copy getLib]
     }
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
     if {![$inst swapMaster $master]} {
       utl::error FLW 93 "[$inst getName] did not go back to [$master getName]"
     }
   }
   # no gate may stay on a copy, whose library goes next
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[string match *$::m2_access_suffix [[$inst getMaster] getName]]} {
       utl::error FLW 73 "[$inst getName] is still on [[$inst getMaster] getName]"
     }
   }
+  # no pin may keep an access point on a copy's pin
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      foreach point [$iterm getPrefAccessPoints] {
+        set owner [[$point getMPin] getMaster]
+        if {[lsearch -exact $libs [$owner getLib]] >= 0} {
+          utl::error FLW 97 "[$inst getName]/[[$iterm getMTerm] getName] keeps an access point on [$owner getName]"
+        }
+      }
+    }
+  }
+  set deleted 0
   foreach lib $libs {
     foreach master [$lib getMasters] {
       if {![string match *$::m2_access_suffix [$master getName]]} {
         utl::error FLW 96 "[$lib getName] holds [$master getName] beside the M2-access copies"
       }
     }
+  }
+  foreach point [$block getAccessPoints] {
+    set mpin [$point getMPin]
+    if {$mpin != "NULL" && [lsearch -exact $libs [[$mpin getMaster] getLib]] >= 0} {
+      odb::dbAccessPoint_destroy $point
+      incr deleted
+    }
+  }
+  foreach lib $libs {
     odb::dbLib_destroy $lib
   }
+  puts "access points of the M2-access copies deleted: $deleted"
   return [llength $swapped]
 }
