@@ -7,6 +7,10 @@ KIT_STDCELL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SBY ?= sby
 SATURATION_THREADS ?= 2
 SATURATION_TIMEOUT ?= 600
+# SymbiYosys joins the job server that make names in MAKEFLAGS and then ignores its own -j. Inside make signoff's
+# parallel run, the bad case's PDR task waited there almost ten minutes for a job slot, until the time-out (the
+# engine itself took 0.9 s). So SymbiYosys runs without make's flags, on its own SATURATION_THREADS jobs.
+SATURATION_SBY_RUN = env -u MAKEFLAGS -u MFLAGS $(SBY) -f -j $(SATURATION_THREADS)
 
 SATURATION_SBY = tests/logger_saturation.sby
 SATURATION_TASKS = induction pdr
@@ -40,7 +44,7 @@ test-logger-saturation: $(SATURATION_ICG)
 	mkdir -p $(SATURATION_BUILD)
 	set -e; status=0; \
 	SATURATION_LOGGER=rtl/cte_logger.v SATURATION_KIT=$(SATURATION_KIT) timeout $(SATURATION_TIMEOUT) \
-	    $(SBY) -f -j $(SATURATION_THREADS) --prefix $(SATURATION_BUILD)/real $(SATURATION_SBY) \
+	    $(SATURATION_SBY_RUN) --prefix $(SATURATION_BUILD)/real $(SATURATION_SBY) \
 	    > $(SATURATION_BUILD)/real.log 2>&1 || status=$$?; \
 	grep -E 'summary: (Elapsed clock|engine_0 .* returned|successful)|DONE' $(SATURATION_BUILD)/real.log; \
 	test $$status -eq 0; \
@@ -60,7 +64,7 @@ test-logger-saturation-case: $(SATURATION_ICG)
 	test $$(diff $$target $$copy | grep -c '^>') -eq 1; \
 	status=0; \
 	SATURATION_LOGGER=$$copy SATURATION_KIT=$(SATURATION_KIT) timeout $(SATURATION_TIMEOUT) \
-	    $(SBY) -f -j $(SATURATION_THREADS) --prefix $(SATURATION_BUILD)/case $(SATURATION_SBY) \
+	    $(SATURATION_SBY_RUN) --prefix $(SATURATION_BUILD)/case $(SATURATION_SBY) \
 	    > $(SATURATION_BUILD)/case.log 2>&1 || status=$$?; \
 	grep -E 'summary: (engine_0 .* returned|counterexample|  failed assertion)|DONE' $(SATURATION_BUILD)/case.log; \
 	test $$status -eq 2; \
