@@ -7,15 +7,15 @@ the ARB/MUX and the PHY face each other through it. These notes are for the engi
 are, what its clocks, resets and supply need from the expander, what timing it was closed to, and how far its views
 can be trusted. What the block does at its ports is given in the interface page ("Variolite-CTE interface").
 
-Every figure here comes from run backend-5f, the last routed layout, unless another run is named. That layout is not
-signed off (see What was not checked).
+Every figure here comes from run backend-8, the final layout of release 1.0, unless another run is named. What its
+sign-off and the project's own checks left open is under What was not checked.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database of the flow folder that ``FLOW_DIR`` names, into
 its ``views/`` folder or into ``VIEWS_DIR``. It then checks the LEF against the pin table and every timing
-model against the flat block, and fails if a check fails. On backend-5f it took 16 minutes on four processes,
+model against the flat block, and fails if a check fails. On backend-8 it took 22 minutes on four processes,
 beside other checks.
 
 =========================== ===================================================================================
@@ -74,16 +74,18 @@ Clocks
 ============ ======= ================== ================================================================
 Clock        Period  Source             Latency from the pin to the registers, SS and FF (from the models)
 ============ ======= ================== ================================================================
-``lclk_hi``  1.0 ns  PHY, 64 GT/s       321 to 392 ps and 204 to 262 ps in ``rate64``
-``lclk_lo``  2.0 ns  PHY, 32 GT/s       320 to 391 ps and 204 to 262 ps in ``rate32``
-``pclk``     10 ns   control bus        177 to 239 ps and 119 to 166 ps
-``scan_clk`` 10 ns   tester             174 to 492 ps and 117 to 350 ps in ``shift``
+``lclk_hi``  1.0 ns  PHY, 64 GT/s       325 to 390 ps and 207 to 256 ps in ``rate64``
+``lclk_lo``  2.0 ns  PHY, 32 GT/s       323 to 388 ps and 207 to 256 ps in ``rate32``
+``pclk``     10 ns   control bus        205 to 243 ps and 142 to 173 ps
+``scan_clk`` 10 ns   tester             201 to 441 ps and 140 to 317 ps in ``shift``
 ============ ======= ================== ================================================================
 
-The latencies are those of the models' clock-tree arcs, without on-chip variation. In the rate modes the other link
-clock reaches only the clock switch's own flops, about 15 ps behind its pin at SS and 10 ps at FF. The clock tree
-check reads the latest register 327.4 ps after the ``lclk_hi`` pin at SS, with a skew of 61.2 ps; why the models'
-arcs reach 392 ps was not read. The two link clocks are asynchronous to each other and to ``pclk``.
+The latencies are those of the models' clock-tree arcs to the registers' rising edge, earliest to latest, without
+on-chip variation. The models also carry falling-edge arcs, up to 451 ps from ``lclk_hi`` at SS, 264 ps from
+``pclk`` and 496 ps from ``scan_clk``, whose end points were not read. In the rate modes the other link clock reaches
+only the clock switch's own flops, about 15 ps behind its pin at SS and 10 ps at FF. The clock tree check reads the
+latest register 324.0 ps after the ``lclk_hi`` pin at SS, with a skew of 55.4 ps; why the models' arcs reach 390 ps
+was not read. The two link clocks are asynchronous to each other and to ``pclk``.
 
 The core clock is made inside the block by a glitch-free switch between ``lclk_hi`` and ``lclk_lo``. Each half of
 the switch hands over through synchronizers clocked by its own link clock, so the switch needs both clocks from the
@@ -148,11 +150,11 @@ APB (``apb_*``)                           ``pclk``   55%       55%        10 fF 
 ========================================= ========== ========= ========== ======= ===============================
 
 The link-layer inputs are ``ll_tx_data``, ``ll_tx_valid``, ``ll_tx_sof`` and ``ll_rx_ready``, and its outputs
-``ll_rx_data``, ``ll_rx_valid``, ``ll_rx_sof`` and ``ll_tx_ready``. Every input was timed with a
-``BUFx4_ASAP7_75t_R`` driving it. The core clock is ``lclk_hi`` in ``rate64`` and ``lclk_lo`` in ``rate32``. In
-``shift`` every port keeps its budget against ``scan_clk``, the APB ports against its APB branch ``scan_apb``, and ``scan_in`` and ``scan_out`` take 50% of it. The
-clock uncertainties were 30 ps (1.0 GHz), 60 ps (500 MHz) and 300 ps (100 MHz) for setup and 10 ps for hold, with 5%
-on-chip variation on cells and wires and 10% on the SRAMs.
+``ll_rx_data``, ``ll_rx_valid``, ``ll_rx_sof`` and ``ll_tx_ready``. Every input was timed with a ``BUFx4_ASAP7_75t_R``
+driving it. The core clock is ``lclk_hi`` in ``rate64`` and ``lclk_lo`` in ``rate32``. In ``shift`` every port keeps
+its budget against ``scan_clk``, the APB ports against its APB branch ``scan_apb``, and ``scan_in`` and ``scan_out``
+take 50% of it. The clock uncertainties were 30 ps (1.0 GHz), 60 ps (500 MHz) and 300 ps (100 MHz) for setup and 10 ps
+for hold, with 5% on-chip variation on cells and wires and 10% on the SRAMs.
 
 For example, ``phy_rx_data`` in ``rate64`` may arrive up to 400 ps after the rising edge of ``lclk_hi`` reaches the
 block's mean register, that is about 700 ps after it reaches the ``lclk_hi`` pin at SS.
@@ -176,11 +178,11 @@ VDD    (47.7, 37.8), (47.7, 167.4), (112.5, 102.6), (112.5, 232.2), (177.3, 37.8
 VSS    (47.7, 102.6), (47.7, 232.2), (112.5, 37.8), (112.5, 167.4), (177.3, 102.6), (177.3, 232.2)
 ====== ===================================================================
 
-With that pattern the drop was 1.61% on VDD and 1.58% on VSS at 136.1 mW, the sign-off's workload power at the
-typical corner with the SRAM powers of the requirements (estimates, see below). The limit is 3% per rail for the
-block and the expander together, because the drops add, so the expander's grid and package may drop at most 1.39%
-(VDD) and 1.42% (VSS) where they feed these pads. In a trial analysis on an earlier database, bumps at twice the
-pitch gave 6.0% on VDD (an estimate), so a coarser pattern needs the analysis again.
+With that pattern the drop was 1.61% on VDD and 1.58% on VSS at 136.2 mW, the sign-off's workload power at the typical
+corner with the SRAM powers of the requirements (estimates, see below). The limit is 3% per rail for the block and the
+expander together, because the drops add, so the expander's grid and package may drop at most 1.39% (VDD) and 1.42%
+(VSS) where they feed these pads. In a trial analysis on an earlier database, bumps at twice the pitch gave 6.0% on
+VDD (an estimate), so a coarser pattern needs the analysis again.
 
 Scan
 ----
@@ -229,51 +231,53 @@ edited to be wrong (``make check-views-cases``).
 
 The tolerance is 5 ps, half the hold uncertainty. At an output it is 5 ps plus the delay of the block's own wire
 from the output's driver to the pin. The Liberty arc puts the outside load at the driver and so leaves out that
-wire's delay into the load, which no table of the format can hold. The wire delay is under 1 ps at all but six PHY
-outputs (at most 11.5 ps), whose buffers sit at the pins, and up to 96 ps at link-layer, trace and APB outputs
-whose buffers sit far inside.
+wire's delay into the load, which no table of the format can hold. At SS the wire delay is under 1 ps at all but 38
+PHY outputs (at most 9.1 ps), whose buffers sit at the pins, and up to 98 ps at link-layer, trace and APB outputs
+whose buffers sit far inside (114 ps at ``scan_out[2]`` in ``shift``).
 
 =============================== ==================== ==================== ======================================
 Ports                           Error at SS          Error at FF          The model's clock to output
 =============================== ==================== ==================== ======================================
 inputs, setup and hold time     0.0 ps               0.0 ps               \-
-``phy_tx_*`` clock to output    1.4 ps               1.2 ps               earlier than the flat block's
-``ll_rx_*``, ``ll_tx_ready``    12.5 ps              17.3 ps              earlier
-``evt_*``                       2.4 ps               2.0 ps               earlier
-``apb_*`` outputs               21.7 ps              25.4 ps              earlier
+``phy_tx_*`` clock to output    1.3 ps               1.1 ps               earlier than the flat block's
+``ll_rx_*``, ``ll_tx_ready``    18.7 ps              23.7 ps              earlier
+``evt_*``                       2.3 ps               2.0 ps               earlier
+``apb_*`` outputs               12.6 ps              13.8 ps              earlier
 =============================== ==================== ==================== ======================================
 
 The errors are those of ``rate64``. The ``rate32`` models have the same worst errors, and the ``shift`` models up to
-29.7 ps at SS and 30.7 ps at FF, at ``scan_out[2]``. Because the model is early at those outputs, the expander
-should add the error to its setup margin there, or time those paths on the netlist with its SPEF.
+33.2 ps at SS and 34.2 ps at FF, at ``scan_out[2]``. Every error is within its tolerance. Because the model is early
+at those outputs, the expander should add the error to its setup margin there, or time those paths on the netlist with
+its SPEF.
 
 A Liberty arc holds one clock to output, and the model writer takes the latest. The earliest, which hold at the
 receiving side needs, is reported by the check and not compared. At SS it is up to 30 ps before the model's at
-the core outputs (``evt_kind[1]``) and 411 ps at the APB outputs (``apb_prdata[7]``); at FF 16 ps and 250 ps. Hold
+the core outputs (``evt_mask[1]``) and 386 ps at the APB outputs (``apb_prdata[9]``); at FF 16 ps and 222 ps. Hold
 into the PHY and the link layer must allow for that, or be timed on the netlist. On backend-4i the output slews of
 the long-wire outputs reached 290 ps at their pins at SS, which the models' transition tables, taken at the driver,
-do not show; they were not measured on backend-5f.
+do not show; they were not measured on backend-8.
 
 What was not checked
 --------------------
 
-Backend-5f is not signed off. Its full sign-off run ends in SIGNOFF OPEN: every check passes but drc, which finds
-one V1.S.2 violation (corner-to-corner spacing of two V1 vias with M2 end-caps) at (76.68, 157.31), at the clock
-pin of a clock gate. The project's clock tree check finds 20 clock pins over the 60 ps limit at SS and 14 at FF,
-worst 125.6 ps at a leaf buffer of the APB tree; sign-off's clock-pin slew at TT passes. Both stand in the project's
-list of pending sign-off items. Backend-5f's stages to the clock tree were those of an earlier run of the flow, and
-the block has not been built whole from one commit.
+Backend-8 is signed off: its sign-off run reads SIGNOFF PASS. One of the project's own checks is open: the clock
+tree check finds one clock pin over the 60 ps limit at SS and at FF, 71.5 ps and 70.6 ps at
+``clkbuf_0_apb_clk_split_7/A``, a buffer of the APB tree; sign-off's clock-pin slew at TT passes. It stands in the
+project's list of pending sign-off items. Backend-8's stages up to the global route are those of backend-7, the
+flow of an earlier commit whose inputs to those stages were the same; from the detailed route on it ran with the
+flow of release 1.0.
 
 * The SRAMs have typical-only Liberty views, so every timing and power figure through them is an estimate.
 * The SRAMs have no layout in the kit. DRC and LVS take them as their LEF pins.
-* The DRC deck ran on 125 of the die's 621 windows, drawn at random; beyond the V1.S.2 violation it found nothing
-  outside the rules that stock blocks break too. Three more draws of 125 windows each, with other seeds, found no
-  other violation.
+* The DRC deck ran on 125 of the die's 621 windows, drawn at random, and found nothing outside the rules that stock
+  blocks break too. On backend-5f three more draws of 125 windows each, with other seeds, found no violation but
+  the V1.S.2 one that the detailed route has since removed; no other draw was run on backend-8. The routing
+  check ran the router's DRC on the route read back in strips of the die and found no violation.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
 * The kit has no antenna rules, so none were checked.
 * Scan capture, with ``scan_en`` low on ``scan_clk``, was not timed: shift mode drops the hold check at the scan
   flops' D pins on the paths from registers, and the rate modes time those pins on the link clocks.
 * The timing models were checked on the flow's extraction. Sign-off extracts again with resistances on the vias,
   and its timing of the ports was not compared with the models.
-* The models' clock-tree arcs for ``lclk_hi`` and ``lclk_lo`` reach about 392 ps at SS, 65 ps past the latest
-  register arrival that the clock tree check reads; the cause was not read.
+* The models' clock-tree arcs for ``lclk_hi`` and ``lclk_lo`` to the registers' rising edge reach about 390 ps at
+  SS, 66 ps past the latest register arrival that the clock tree check reads (324.0 ps); the cause was not read.

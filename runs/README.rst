@@ -31,6 +31,8 @@ backend-5f    GDS                +59.2 (ECO)  0.0 (ECO)    +8.9 (ECO)  0        
 backend-5g    clock tree         +71.0 (tree) 0.0 (tree)   +3.7 (tree) \-         \-   225.0 x 270.0 um, 78,155 cells
 backend-6     GDS                +60.0 (DR)   0.0 (DR)     +8.1 (DR)   0          0    225.0 x 270.0 um
 backend-7     GDS                +60.0 (ECO)  0.0 (ECO)    +8.1 (ECO)  0          0    225.0 x 270.0 um
+backend-8     GDS                +60.0 (ECO)  0.0 (ECO)    +8.1 (ECO)  0          0    225.0 x 270.0 um, 73,158 cells
+backend-9a    global route       +37.7 (GR)   0.0 (GR)     +6.6 (GR)   0          \-   225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -97,3 +99,6 @@ Records:
 * Seventh closure pass (backend-5g, backend-6, backend-7): the clock-pin slew's causes, the estimate against the
   extraction at the clock pins, seven trees with their nets split for slew, the clock gates' pins reached on M2
   for V1.S.2, and the runs from a clean checkout.
+* Eighth closure pass (backend-8, backend-9a): the clock gates' access points after the route, the saturation
+  proof under ``make signoff``, backend-8's sign-off (SIGNOFF PASS, release 1.0), and the one clock pin over 60 ps:
+  its cause and a trial tree stage.
