@@ -10,11 +10,13 @@ d0a3838. The run is recorded in ``runs/backend_twelfth.rst`` and its sign-off in
 Sign-off
 --------
 
-``cte`` is signed off: ``signoff run signoff/cte.toml`` on backend-8 reads SIGNOFF PASS, 28 checks passing and lock,
-frozen, antenna, rebuilt, levels and faults not applicable (lock compares with files that the checkout does not
-carry). Setup is +60.0 ps at SS and hold +1.3 ps at FF (in ``shift``; +8.1 ps in the rate modes), with no DRC,
-routing, slew or capacitance violation. The release run, ``signoff run signoff/cte.toml --release`` on backend-8,
-RELEASE_VERDICT
+``cte`` is signed off: ``signoff run signoff/cte.toml`` in backend-8's ``make signoff`` reads SIGNOFF PASS, 28 checks
+passing and frozen, antenna, rebuilt, levels and faults not applicable; its checkout had no locked limits beside it,
+so its lock check did not apply (``runs/signoff_backend_8.txt``). The release run, ``signoff run
+signoff/cte.toml --release`` on backend-8's final layout from this repository, reads SIGNOFF PASS with the release
+bars, 29 checks passing, the lock among them, in 37 minutes (``runs/signoff_release_1_0.txt``). Setup is +60.0 ps at
+SS and hold +1.3 ps at FF (in ``shift``; +8.1 ps in the rate modes), with no DRC, routing, slew or capacitance
+violation.
 
 The project's own checks, run by the same ``make signoff``, pass but one: the clock tree check (below).
 

@@ -21,7 +21,9 @@ on backend-7 with DRT-1011, passes: the detailed route now deletes the clock gat
 their masters that it routes them on (commit f2469e8). One own check fails: the clock tree check finds one clock pin
 over the 60 ps limit at SS and FF (71.5 ps and 70.6 ps at `clkbuf_0_apb_clk_split_7/A`), listed in
 `signoff/pending` with its cause; every other own check passes, the saturation proof's bad case among them. The
-release run, `signoff run signoff/cte.toml --release` on backend-8, RELEASE_VERDICT
+release run, `signoff run signoff/cte.toml --release` on backend-8 from this repository, reads SIGNOFF PASS with
+its release bars, 29 checks passing, the lock among them (`runs/signoff_release_1_0.txt`). The figures below are
+backend-8's unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
