@@ -34,13 +34,20 @@ set_max_transition -clock_path $clock_slew_limit [get_clocks {lclk_hi lclk_lo}]
 set_clock_gating_check -setup 0 -hold 0 [get_pins u_clk_switch/u_hi_gate/B]
 set_clock_gating_check -setup 0 -hold 0 [get_pins u_clk_switch/u_lo_gate/B]
 
-# enable handshake between the halves
-# Each half reads the other half's enable through two flops of its own clock. The link clocks are asynchronous, so we
-# bound the wire into the first flop to one lclk_hi period and drop hold.
+# busy handshake between the halves
+# Each half reads the other half's busy flop through two flops of its own clock. The link clocks are asynchronous, so
+# we bound the wire into the first flop to one lclk_hi period and drop hold.
 set switch_crossing 1000
-set_max_delay $switch_crossing -ignore_clock_latency -from [get_pins u_clk_switch/u_lo_enable/CLK] \
+set_max_delay $switch_crossing -ignore_clock_latency -from [get_pins u_clk_switch/u_lo_busy/CLK] \
   -to [get_pins u_clk_switch/u_hi_back0/D]
-set_false_path -hold -from [get_pins u_clk_switch/u_lo_enable/CLK] -to [get_pins u_clk_switch/u_hi_back0/D]
-set_max_delay $switch_crossing -ignore_clock_latency -from [get_pins u_clk_switch/u_hi_enable/CLK] \
+set_false_path -hold -from [get_pins u_clk_switch/u_lo_busy/CLK] -to [get_pins u_clk_switch/u_hi_back0/D]
+set_max_delay $switch_crossing -ignore_clock_latency -from [get_pins u_clk_switch/u_hi_busy/CLK] \
   -to [get_pins u_clk_switch/u_lo_back0/D]
-set_false_path -hold -from [get_pins u_clk_switch/u_hi_enable/CLK] -to [get_pins u_clk_switch/u_lo_back0/D]
+set_false_path -hold -from [get_pins u_clk_switch/u_hi_busy/CLK] -to [get_pins u_clk_switch/u_lo_back0/D]
+
+# port reset
+# The switch's link_rst sets the two port reset flops at once and releases them while their D, core_rst, is high:
+# the core reset chain holds it for 16 core cycles after the clock restarts, and the bench asserts it at every
+# release. A release near a core clock edge therefore leaves them at 1, so we drop recovery and removal on the set
+# pins. link_rst may come from either link clock.
+set_false_path -to [get_pins -quiet port_rst_stage*/SETN]

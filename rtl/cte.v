@@ -52,6 +52,8 @@ module cte #(
     wire port_rst;
 
     reg pass_rst;
+    reg [1:0] port_rst_stage;
+    wire link_rst;
 
     // Register interface
     wire request;
@@ -138,6 +140,7 @@ module cte #(
     wire [7:0] replay_seq;
     wire loss;
     wire [7:0] loss_amount;
+    wire [7:0] status_outstanding;
     wire timer_expired;
     wire [5:0] record_tag;
     wire record_other_type;
@@ -172,7 +175,8 @@ module cte #(
         .phy_rate_sel(phy_rate_sel),
         .test_mode(test_mode),
         .rst_n(rst_n),
-        .core_clk(core_clk)
+        .core_clk(core_clk),
+        .link_rst(link_rst)
     );
 
     cte_clk_mux u_pclk_mux (
@@ -193,13 +197,17 @@ module cte #(
 
     assign core_rst = ~core_rst_n;
 
-    cte_sync #(
-        .STAGES(2)
-    ) u_port_rst_sync (
-        .clk(core_clk),
-        .d(core_rst),
-        .q(port_rst)
-    );
+    // The switch's reset synchronizers set port_rst on a link clock edge, so the port registers clear within three
+    // cycles of the slower link clock even when no core clock runs, as at power-up. core_rst is high whenever link_rst
+    // falls, so the flops keep 1 through its release.
+    always @(posedge core_clk or posedge link_rst) begin
+        if (link_rst)
+            port_rst_stage <= 2'b11;
+        else
+            port_rst_stage <= {port_rst_stage[0], core_rst};
+    end
+
+    assign port_rst = port_rst_stage[1];
 
     always @(posedge core_clk) begin
         pass_rst <= port_rst;
@@ -270,7 +278,7 @@ module cte #(
         .lost(lost),
         .drain_expired(drain_expired),
         .retire(retire),
-        .outstanding(outstanding),
+        .outstanding(status_outstanding),
         .log_count(log_count),
         .cap_count(cap_count),
         .counter_read(counter_read),
@@ -447,6 +455,7 @@ module cte #(
         .replay_seq(replay_seq),
         .loss(loss),
         .loss_amount(loss_amount),
+        .outstanding_now(status_outstanding),
         .timer_expired(timer_expired),
         .evt_valid(evt_valid),
         .evt_seq(evt_seq),

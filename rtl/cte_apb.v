@@ -43,6 +43,7 @@ module cte_apb #(
 
     reg [1:0] state;
     reg [5:0] run_tag;
+    reg ack_seen;
     reg [31:0] read_data;
     reg ready;
     reg error;
@@ -142,11 +143,16 @@ module cte_apb #(
 
     // Run tag
     // presetn clears the tag only while the core is in reset too. A run that a core reset ended may still have flits
-    // in the loop, and a tag cleared by presetn alone would give the next run that old run's tag.
+    // in the loop, and a tag cleared by presetn alone would give the next run that old run's tag. The tag follows
+    // every start that the core acknowledges, also one whose access presetn abandoned, so ack_seen has no reset.
+    always @(posedge clk) begin
+        ack_seen <= ack_synced;
+    end
+
     always @(posedge clk) begin
         if (apb_rst & core_in_reset)
             run_tag <= 6'd0;
-        else if (~apb_rst & (state == WAIT) & ~core_in_reset & ack_synced & response_started)
+        else if (ack_synced & ~ack_seen & response_started)
             run_tag <= run_tag + 6'd1;
     end
 

@@ -34,6 +34,7 @@ module cte_checker (
     output reg [7:0] replay_seq,
     output reg loss,
     output [7:0] loss_amount,
+    output [7:0] outstanding_now,
     output reg timer_expired,
     output reg evt_valid,
     output reg [7:0] evt_seq,
@@ -228,14 +229,15 @@ module cte_checker (
         end
     end
 
-    // Window check. seq_distance is (seq - R - 1) mod 256. A window computed before a loss moved R is dropped.
+    // Window check. seq_distance is (seq - R - 1) mod 256. A window computed before a loss moved R is dropped, and so
+    // is one loaded while the run's last expiry is decided, so that a flit is never retired and lost in one run.
     always @(posedge clk) begin
         if (stage[4])
             seq_distance <= verdict_seq + ~retire;
     end
 
     always @(posedge clk) begin
-        if (rst | loss | loss_delayed)
+        if (rst | loss_now | loss | loss_delayed)
             in_window <= 1'b0;
         else if (stage[5])
             in_window <= (seq_distance < outstanding);
@@ -259,7 +261,7 @@ module cte_checker (
 
     assign loss_emit = loss_pending & ~verdict;
 
-    always @(posedge clk) begin
+    always @(posedge clk or posedge port_rst) begin
         if (port_rst)
             evt_valid <= 1'b0;
         else
@@ -346,7 +348,8 @@ module cte_checker (
 
     // Loss record, sent on evt_* in the first cycle without a verdict. loss_amount is counted in LOST in the cycle
     // of loss, before R moves.
-    assign loss_amount = next_seq + ~retire;
+    assign outstanding_now = next_seq + ~retire;
+    assign loss_amount = outstanding_now;
 
     always @(posedge clk) begin
         if (rst | start)

@@ -163,8 +163,9 @@ module cte_logger (
     // Every other counter has a 4-bit prescaler and borrows one shared incrementer for its upper 28 bits when the
     // prescaler wraps. A counter steps at most once in four cycles, so a wrap waits far less than the 64 cycles
     // before the same counter can wrap again. A carry takes three cycles: choose a pending counter, read its upper
-    // bits through the bank mux, write them back plus one. A start or clear in the read or write cycle drops the
-    // carry and leaves the counter pending again, unless the counter itself was cleared.
+    // bits through the bank mux, write them back plus one. No carry is chosen in the cycle of a start or clear, and
+    // one in its read or write cycle is dropped and leaves the counter pending again, unless the counter itself was
+    // cleared.
     assign any_clear = rst | clear | start;
     assign carry_candidates = carry_pending & ~({32{carry_go}} & (32'd1 << bank_index));
     assign bank_value = counter_bus[32 * bank_index +: 32];
@@ -189,7 +190,7 @@ module cte_logger (
             carry_go <= 1'b0;
             carry_write <= 1'b0;
         end else begin
-            carry_go <= |carry_candidates;
+            carry_go <= |carry_candidates & ~any_clear;
             carry_write <= carry_go & ~any_clear;
         end
     end

@@ -76,8 +76,8 @@ module cte_pass (
     assign flit_started = ~test_select & mid_first & start_allowed;
     assign flit_refused = ~test_select & mid_first & flit_enable & ~ready_seen;
 
-    // Port register
-    always @(posedge clk) begin
+    // Port register, cleared at once by port_rst, which can rise while the core clock is stopped
+    always @(posedge clk or posedge port_rst) begin
         if (port_rst) begin
             out_valid <= 1'b0;
             out_sof <= 1'b0;

@@ -203,7 +203,7 @@ module cte_tx_build #(
 
     // Slot decision, in the last cycle of each flit slot
     assign slot_decide = test_select & (phase == 2'd3);
-    assign start_replay = slot_decide & replay_pending & running;
+    assign start_replay = slot_decide & replay_pending & running & ~loss;
     assign start_test = slot_decide & ~replay_pending & running & more_to_send & window_open & ~loss & (~first_pending | drain_expired);
 
     always @(posedge clk) begin
@@ -506,13 +506,13 @@ module cte_tx_build #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk or posedge port_rst) begin
         if (port_rst)
             ll_tx_ready <= 1'b0;
         else if (ll_tx_ready)
             ll_tx_ready <= ~(core_test & (~tx_in_flit & ~accept_first | accept_last));
         else
-            ll_tx_ready <= ~core_test & ~test_select;
+            ll_tx_ready <= ~rst & ~core_test & ~test_select;
     end
 
 endmodule

@@ -174,8 +174,13 @@ reason = "the rate select from the PHY: each half of the clock switch samples it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clk_switch.u_hi_enable", "u_clk_switch.u_lo_enable"]
-reason = "each half of the clock switch reads the other half's enable through two flops of its own clock"
+from = ["u_clk_switch.u_hi_busy", "u_clk_switch.u_lo_busy"]
+reason = "each half of the clock switch reads the other half's busy flop through two flops of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_switch.u_hi_rst2", "u_clk_switch.u_lo_rst2", "u_clk_switch.u_hi_enable", "u_clk_switch.u_lo_enable"]
+reason = "the switch's link_rst, from each half's reset synchronizer and the enables that pick the running half, sets the two port reset flops asynchronously; they release while their D, the core reset, is high"
 
 [[crossing]]
 scheme = "synchroniser"
