@@ -50,4 +50,4 @@ set_false_path -hold -from [get_pins u_clk_switch/u_hi_busy/CLK] -to [get_pins u
 # the core reset chain holds it for 16 core cycles after the clock restarts, and the bench asserts it at every
 # release. A release near a core clock edge therefore leaves them at 1, so we drop recovery and removal on the set
 # pins. link_rst may come from either link clock.
-set_false_path -to [get_pins -quiet port_rst_stage*/SETN]
+set_false_path -to [get_pins port_rst_stage*/SETN]

@@ -1,10 +1,9 @@
 // Glitch-free switch of the core clock between lclk_hi and lclk_lo, with the scan clock as a third branch. Each
 // half requests its clock only when phy_rate_sel names it, test_mode is low, rst_n has been high for three of its
 // own cycles and the other half, seen through two flops, is idle. The request passes four flops and a falling-edge
-// enable flop, so a gate opens and closes only while its clock is low. A half counts as busy from its second request
-// flop to one cycle after its enable falls, and its enable rises only while the other half is seen idle, so the two
-// enables are never high together, whatever the timing of phy_rate_sel. The switch is never reset
-// asynchronously, and its flops stay off the scan chains.
+// enable flop, so a gate opens and closes only while its clock is low. A half is busy from two cycles after its
+// request enters until a cycle after its enable falls, and its enable loads 1 only while the other half is seen idle.
+// The switch is never reset asynchronously, and its flops stay off the scan chains.
 module cte_clk_switch (
     input lclk_hi,
     input lclk_lo,
@@ -84,8 +83,9 @@ module cte_clk_switch (
     DFFHQNx1_ASAP7_75t_R u_hi_sync2 (.CLK(lclk_hi), .D(hi_sync_stage1), .QN(hi_sync_stage2));
     DFFHQNx1_ASAP7_75t_R u_hi_sync3 (.CLK(lclk_hi), .D(hi_sync_stage2), .QN(hi_sync_stage3));
 
-    // The enable rises only while the other half is seen idle. Busy covers the request from the second flop on, so
-    // the other half sees it before this enable could rise.
+    // The enable's first load reads the other half's busy as sampled two cycles after this request entered, and busy
+    // rises two cycles after a request enters. Of two requests in flight, the one that turned busy later has seen the
+    // other busy, so the two enables are never high together, whatever the timing of phy_rate_sel.
     OR2x2_ASAP7_75t_R u_hi_hold (.A(hi_sync_stage3), .B(hi_lo_busy), .Y(hi_hold_n));
     DFFLQNx1_ASAP7_75t_R u_hi_enable (.CLK(lclk_hi), .D(hi_hold_n), .QN(hi_enable));
 
