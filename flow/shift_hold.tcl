@@ -136,6 +136,20 @@ repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
 repair_electrical 1
 legalize
+
+# Legalisation can leave a repair's cell at the far end of a long wire: on backend-9 a hold buffer on chain 3's
+# link to scan_out_buffer_3 read 362 ps after it, where design repair had seen none. So design repair runs again on
+# the legal placement, at most three times, and the stage check below still fails on what is left.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  lassign [electrical_misses 1] slew capacitance
+  if {$slew == 0 && $capacitance == 0} {
+    break
+  }
+  puts "design repair again after legalisation: $slew slew and $capacitance capacitance misses"
+  repair_electrical 1
+  legalize
+}
 optimize_mirroring
 check_legal
 global_connect
