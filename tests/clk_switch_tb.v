@@ -1,5 +1,6 @@
 `timescale 1ps/1ps
-// Core clock switch: whole core-clock phases through rate changes, resets, stopped clocks, power-up and scan entry
+// Core clock switch: whole core-clock phases and the port reset through rate changes, short excursions of
+// phy_rate_sel, resets, stopped clocks, power-up and scan entry
 module clk_switch_tb;
 
     localparam HI_HALF = 500;
@@ -10,6 +11,15 @@ module clk_switch_tb;
     localparam SWEEP_STEP = 25;
     localparam CHANGE_CYCLES = 16;
     localparam RESTART_CYCLES = 12;
+    localparam FLUSH_CYCLES = 8;
+    localparam OLD_HALF_CYCLES = 5;
+    localparam NEW_HALF_CYCLES = 7;
+    localparam LINK_RST_LIMIT = 4 * 2 * LO_HALF;
+    localparam GAP_FIRST = 4000;
+    localparam GAP_LAST = 16000;
+    localparam GAP_STEP = 100;
+    localparam PHASES = 8;
+    localparam PHASE_STEP = 263;
 
     localparam HI = 0;
     localparam LO = 1;
@@ -18,17 +28,19 @@ module clk_switch_tb;
 
     localparam POWER_UP = 0;
     localparam RATE_CHANGE = 1;
-    localparam SWEEP_SEL1_HI = 2;
-    localparam SWEEP_SEL1_LO = 3;
-    localparam SWEEP_SEL0_HI = 4;
-    localparam SWEEP_SEL0_LO = 5;
-    localparam STOP_HI_LOW = 6;
-    localparam STOP_HI_HIGH = 7;
-    localparam STOP_LO_LOW = 8;
-    localparam STOP_LO_HIGH = 9;
-    localparam SCAN_ENTRY = 10;
-    localparam SCAN_EXIT = 11;
-    localparam SECTIONS = 12;
+    localparam EXCURSION_HI = 2;
+    localparam EXCURSION_LO = 3;
+    localparam SWEEP_SEL1_HI = 4;
+    localparam SWEEP_SEL1_LO = 5;
+    localparam SWEEP_SEL0_HI = 6;
+    localparam SWEEP_SEL0_LO = 7;
+    localparam STOP_HI_LOW = 8;
+    localparam STOP_HI_HIGH = 9;
+    localparam STOP_LO_LOW = 10;
+    localparam STOP_LO_HIGH = 11;
+    localparam SCAN_ENTRY = 12;
+    localparam SCAN_EXIT = 13;
+    localparam SECTIONS = 14;
 
     reg lclk_hi = 1'b0;
     reg lclk_lo = 1'b0;
@@ -37,6 +49,7 @@ module clk_switch_tb;
     reg test_mode = 1'b0;
     reg rst_n = 1'b0;
     wire core_clk;
+    wire link_rst;
 
     cte_clk_switch dut (
         .lclk_hi(lclk_hi),
@@ -45,7 +58,8 @@ module clk_switch_tb;
         .phy_rate_sel(phy_rate_sel),
         .test_mode(test_mode),
         .rst_n(rst_n),
-        .core_clk(core_clk)
+        .core_clk(core_clk),
+        .link_rst(link_rst)
     );
 
     // Link clocks
@@ -111,6 +125,8 @@ module clk_switch_tb;
             case (index)
                 POWER_UP: section_name = "power-up from seeded states";
                 RATE_CHANGE: section_name = "rate change, both clocks running";
+                EXCURSION_HI: section_name = "phy_rate_sel excursion from lclk_hi";
+                EXCURSION_LO: section_name = "phy_rate_sel excursion from lclk_lo";
                 SWEEP_SEL1_HI: section_name = "rst_n sweep, sel 1, lclk_hi high";
                 SWEEP_SEL1_LO: section_name = "rst_n sweep, sel 1, lclk_lo high";
                 SWEEP_SEL0_HI: section_name = "rst_n sweep, sel 0, lclk_hi high";
@@ -184,6 +200,9 @@ module clk_switch_tb;
     integer total_rises = 0;
     time last_rise = 0;
 
+    integer run_source = NONE;
+    time run_start = 0;
+
     integer watched_source = NONE;
     reg restart_seen = 1'b0;
     time restart_at = 0;
@@ -200,6 +219,9 @@ module clk_switch_tb;
             3'b100: pulse_source = SCAN;
             default: pulse_source = NONE;
         endcase
+        if (pulse_source != run_source || $time - last_rise > 2 * half_period(pulse_source) + SLACK)
+            run_start = $time;
+        run_source = pulse_source;
         rises[pulse_source] = rises[pulse_source] + 1;
         total_rises = total_rises + 1;
         last_rise = $time;
@@ -265,6 +287,72 @@ module clk_switch_tb;
         end
     end
 
+    // Port reset
+    // link_rst must be high from four lclk_lo cycles after rst_n falls (or after a power-up state is loaded) until
+    // rst_n rises, and low from four lclk_lo cycles after that. While a half's enable is high, link_rst may change
+    // only at an edge of that half's clock, because it sets the port registers on the core clock. A power-up state
+    // with both enables high is exempt until one of them falls.
+    reg check_link_rst = 1'b0;
+    time reset_mark = 0;
+    time release_mark = 0;
+    time hi_edge = 0;
+    time lo_edge = 0;
+    time hi_enable_change = 0;
+    time lo_enable_change = 0;
+    reg both_enables = 1'b0;
+    time both_enables_end = 0;
+
+    always @(lclk_hi)
+        hi_edge = $time;
+
+    always @(lclk_lo)
+        lo_edge = $time;
+
+    always @(dut.hi_enable)
+        hi_enable_change = $time;
+
+    always @(dut.lo_enable)
+        lo_enable_change = $time;
+
+    always @(dut.hi_enable or dut.lo_enable) begin
+        if (both_enables && (dut.hi_enable !== 1'b1 || dut.lo_enable !== 1'b1))
+            both_enables_end = $time;
+        both_enables = dut.hi_enable === 1'b1 && dut.lo_enable === 1'b1;
+    end
+
+    always @(negedge rst_n)
+        reset_mark = $time;
+
+    always @(posedge rst_n)
+        release_mark = $time;
+
+    // Marks are at least 16 ns apart, twice the limit, so this block is always back in time for the next one.
+    always @(reset_mark or release_mark) begin
+        #(LINK_RST_LIMIT);
+        if (check_link_rst && rst_n === 1'b0 && link_rst !== 1'b1)
+            fail("link_rst not high four lclk_lo cycles into reset", 0);
+        if (check_link_rst && rst_n === 1'b1 && link_rst !== 1'b0)
+            fail("link_rst high four lclk_lo cycles after release", 0);
+    end
+
+    always @(link_rst) begin
+        if (check_link_rst) begin
+            if (link_rst !== 1'b0 && link_rst !== 1'b1)
+                fail("link_rst unknown", 0);
+            else if (rst_n === 1'b0 && link_rst === 1'b0 && $time >= reset_mark + LINK_RST_LIMIT)
+                fail("link_rst fell in reset", 0);
+            else if (rst_n === 1'b1 && link_rst === 1'b1)
+                fail("link_rst rose out of reset", 0);
+
+            if (!both_enables && both_enables_end != $time) begin
+                if ((dut.hi_enable === 1'b1 || hi_enable_change == $time) && $time - hi_edge > SLACK)
+                    fail("link_rst changed away from an lclk_hi edge, ps", $time - hi_edge);
+                if ((dut.lo_enable === 1'b1 || lo_enable_change == $time) && $time - lo_edge > SLACK)
+                    fail("link_rst changed away from an lclk_lo edge, ps", $time - lo_edge);
+            end
+        end
+    end
+
     task start_measure;
         begin
             if (core_clk !== 1'b0)
@@ -318,7 +406,19 @@ module clk_switch_tb;
     endtask
 
     // Rate change
-    // The old clock must have stopped and the new one started while both still run under the rule of 16 cycles.
+    // The old request passes four flops from the first old edge after the change, the enable falls at the next
+    // falling edge and busy a cycle later, so the old half is idle within five old cycles. The new half sees that
+    // at its second edge after it, and its request passes four flops, so the first new pulse comes at most seven new
+    // cycles later.
+    function integer switch_limit;
+        input integer old_source;
+        input integer new_source;
+        begin
+            switch_limit = 2 * OLD_HALF_CYCLES * half_period(old_source)
+                           + 2 * NEW_HALF_CYCLES * half_period(new_source);
+        end
+    endfunction
+
     task change_rate;
         input sel;
         integer old_source;
@@ -330,14 +430,59 @@ module clk_switch_tb;
             watch_restart(new_source);
             start = $time;
             phy_rate_sel = sel;
-            expect_restart(start, 2 * CHANGE_CYCLES * (half_period(old_source) + half_period(new_source)));
+            expect_restart(start, switch_limit(old_source, new_source));
             expect_running(new_source, 20);
         end
     endtask
 
+    // Short excursion of phy_rate_sel
+    // The selected clock is named again after gap ps, at any point of a hand-over. Its branch may give a few pulses
+    // and stop again while the other half drains, so we check the run that is still going 20 cycles later. It must
+    // have started within the hand-over limit from the other half, counted from the return.
+    task excursion;
+        input integer gap;
+        input integer phase;
+        integer home;
+        integer away;
+        integer limit;
+        time start;
+        begin
+            home = selected(phy_rate_sel);
+            away = selected(~phy_rate_sel);
+            limit = switch_limit(away, home);
+            @(posedge lclk_lo);
+            #(phase);
+            phy_rate_sel = ~phy_rate_sel;
+            #(gap);
+            start = $time;
+            phy_rate_sel = ~phy_rate_sel;
+            #(limit);
+            expect_running(home, 20);
+            if (run_source != home || run_start > start + limit)
+                fail("selected clock not running steadily within ps", limit);
+            else if (run_start > start && run_start - start > worst_restart[section])
+                worst_restart[section] = run_start - start;
+            section_events[section] = section_events[section] + 1;
+        end
+    endtask
+
+    task excursion_sweep;
+        input sel;
+        integer gap;
+        integer phase;
+        begin
+            if (phy_rate_sel != sel)
+                change_rate(sel);
+            for (phase = 0; phase < PHASES; phase = phase + 1)
+                for (gap = GAP_FIRST; gap <= GAP_LAST; gap = gap + GAP_STEP)
+                    excursion(gap, phase * PHASE_STEP);
+        end
+    endtask
+
     // Reset pulse of the minimum length, starting now
-    // The core clock gives five or six more rising edges (three reset and two request stages, one more when
-    // rst_n falls on an edge), stays low, and restarts on the selected clock within 12 of its cycles.
+    // The core clock gives seven or eight more rising edges (three reset and four request stages, one more when
+    // rst_n falls on an edge), its enable falls at the next falling edge, so the switch is flushed within eight
+    // cycles. The clock then stays low and restarts on the selected clock within 12 of its cycles.
     task reset_pulse;
         integer before;
         integer stopped;
@@ -350,11 +495,11 @@ module clk_switch_tb;
                 before = before - 1;
             fall = $time;
             rst_n = 1'b0;
-            #(8 * 2 * half_period(source));
+            #(FLUSH_CYCLES * 2 * half_period(source));
             stopped = total_rises;
-            if (stopped - before < 5)
+            if (stopped - before < 7)
                 fail("too few rising edges after rst_n fell", stopped - before);
-            if (stopped - before > 6)
+            if (stopped - before > 8)
                 fail("core clock still running in reset, edges", stopped - before);
             #(fall + RESET_LOW - $time);
             if (total_rises != stopped)
@@ -385,13 +530,13 @@ module clk_switch_tb;
         end
     endtask
 
-    // Power-up from a given state of all sixteen switch flops
+    // Power-up from a given state of all 22 switch flops
     // The state is forced onto every flop's internal data net while both clocks run, so each flop loads it at its
     // own edge. It is released between lclk_hi edges. From then on rst_n is held low for the minimum time, and the
-    // switch must be flushed, both enables low, within six lclk_lo cycles.
+    // switch must be flushed, both enables low, at the first falling edge of lclk_lo after its seventh rising edge.
     // Icarus warns that each forced value is taken once, which is what is wanted here.
     task load_state;
-        input [15:0] state;
+        input [21:0] state;
         begin
             force dut.u_hi_rst0.int_fwire_d = state[0];
             force dut.u_hi_rst1.int_fwire_d = state[1];
@@ -400,15 +545,21 @@ module clk_switch_tb;
             force dut.u_hi_back1.int_fwire_d = state[4];
             force dut.u_hi_sync0.int_fwire_d = state[5];
             force dut.u_hi_sync1.int_fwire_d = state[6];
-            force dut.u_hi_enable.int_fwire_d = state[7];
-            force dut.u_lo_rst0.int_fwire_d = state[8];
-            force dut.u_lo_rst1.int_fwire_d = state[9];
-            force dut.u_lo_rst2.int_fwire_d = state[10];
-            force dut.u_lo_back0.int_fwire_d = state[11];
-            force dut.u_lo_back1.int_fwire_d = state[12];
-            force dut.u_lo_sync0.int_fwire_d = state[13];
-            force dut.u_lo_sync1.int_fwire_d = state[14];
-            force dut.u_lo_enable.int_fwire_d = state[15];
+            force dut.u_hi_sync2.int_fwire_d = state[7];
+            force dut.u_hi_sync3.int_fwire_d = state[8];
+            force dut.u_hi_enable.int_fwire_d = state[9];
+            force dut.u_hi_busy.int_fwire_d = state[10];
+            force dut.u_lo_rst0.int_fwire_d = state[11];
+            force dut.u_lo_rst1.int_fwire_d = state[12];
+            force dut.u_lo_rst2.int_fwire_d = state[13];
+            force dut.u_lo_back0.int_fwire_d = state[14];
+            force dut.u_lo_back1.int_fwire_d = state[15];
+            force dut.u_lo_sync0.int_fwire_d = state[16];
+            force dut.u_lo_sync1.int_fwire_d = state[17];
+            force dut.u_lo_sync2.int_fwire_d = state[18];
+            force dut.u_lo_sync3.int_fwire_d = state[19];
+            force dut.u_lo_enable.int_fwire_d = state[20];
+            force dut.u_lo_busy.int_fwire_d = state[21];
 
             @(posedge lclk_lo);
             @(negedge lclk_lo);
@@ -422,7 +573,10 @@ module clk_switch_tb;
             release dut.u_hi_back1.int_fwire_d;
             release dut.u_hi_sync0.int_fwire_d;
             release dut.u_hi_sync1.int_fwire_d;
+            release dut.u_hi_sync2.int_fwire_d;
+            release dut.u_hi_sync3.int_fwire_d;
             release dut.u_hi_enable.int_fwire_d;
+            release dut.u_hi_busy.int_fwire_d;
             release dut.u_lo_rst0.int_fwire_d;
             release dut.u_lo_rst1.int_fwire_d;
             release dut.u_lo_rst2.int_fwire_d;
@@ -430,24 +584,33 @@ module clk_switch_tb;
             release dut.u_lo_back1.int_fwire_d;
             release dut.u_lo_sync0.int_fwire_d;
             release dut.u_lo_sync1.int_fwire_d;
+            release dut.u_lo_sync2.int_fwire_d;
+            release dut.u_lo_sync3.int_fwire_d;
             release dut.u_lo_enable.int_fwire_d;
+            release dut.u_lo_busy.int_fwire_d;
         end
     endtask
 
-    wire [15:0] flop_state;
+    wire [21:0] flop_state;
     assign flop_state = {
+        dut.lo_busy,
         dut.lo_enable,
+        dut.lo_sync_stage3,
+        dut.lo_sync_stage2,
         dut.lo_sync_stage1,
         dut.lo_sync_stage0,
-        dut.lo_hi_enable,
+        dut.lo_hi_busy,
         dut.lo_back_stage0,
         dut.lo_in_reset,
         dut.lo_rst_stage1,
         dut.lo_rst_stage0,
+        dut.hi_busy,
         dut.hi_enable,
+        dut.hi_sync_stage3,
+        dut.hi_sync_stage2,
         dut.hi_sync_stage1,
         dut.hi_sync_stage0,
-        dut.hi_lo_enable,
+        dut.hi_lo_busy,
         dut.hi_back_stage0,
         dut.hi_in_reset,
         dut.hi_rst_stage1,
@@ -455,7 +618,7 @@ module clk_switch_tb;
     };
 
     task power_up;
-        input [16:0] state;
+        input [22:0] state;
         integer source;
         time start;
         begin
@@ -463,14 +626,17 @@ module clk_switch_tb;
             #(8 * 2 * LO_HALF);
             measure = 1'b0;
             check_enables = 1'b0;
-            phy_rate_sel = state[16];
-            source = selected(state[16]);
-            load_state(state[15:0]);
+            check_link_rst = 1'b0;
+            phy_rate_sel = state[22];
+            source = selected(state[22]);
+            load_state(state[21:0]);
             start = $time;
-            if (flop_state !== state[15:0])
+            reset_mark = start;
+            check_link_rst = 1'b1;
+            if (flop_state !== state[21:0])
                 fail("state not loaded", state);
 
-            repeat (6)
+            repeat (FLUSH_CYCLES - 1)
                 @(posedge lclk_lo);
             @(negedge lclk_lo);
             #1;
@@ -525,7 +691,7 @@ module clk_switch_tb;
                     @(negedge lclk_lo);
                 lo_run = 1'b0;
             end
-            expect_restart(start, 2 * CHANGE_CYCLES * (half_period(old_source) + half_period(new_source)));
+            expect_restart(start, switch_limit(old_source, new_source));
             expect_running(new_source, 40);
             hi_run = 1'b1;
             lo_run = 1'b1;
@@ -556,12 +722,12 @@ module clk_switch_tb;
         section = POWER_UP;
         for (k = 0; k < trials; k = k + 1) begin
             if (k == 0) begin
-                power_up(17'h00000);
+                power_up(23'h000000);
             end else if (k == 1) begin
-                power_up(17'h1ffff);
+                power_up(23'h7fffff);
             end else begin
                 random_state = xorshift(random_state);
-                power_up(random_state[16:0]);
+                power_up(random_state[22:0]);
             end
         end
 
@@ -573,6 +739,11 @@ module clk_switch_tb;
             section_events[section] = section_events[section] + 1;
             #20000;
         end
+
+        section = EXCURSION_HI;
+        excursion_sweep(1'b1);
+        section = EXCURSION_LO;
+        excursion_sweep(1'b0);
 
         section = SWEEP_SEL1_HI;
         reset_sweep(1'b1, HI);

@@ -30,7 +30,8 @@ $(KIT_SL): $(KIT_SIMPLE)
 # Clock switch
 SWITCH_BUILD = $(OWN_BUILD)/clk_switch
 SWITCH_RUN = +seed=1 +trials=1024
-SWITCH_BAD_CASES = tests/cases/clk_switch_enable_rising.sed tests/cases/clk_switch_no_interlock.sed
+SWITCH_BAD_CASES = tests/cases/clk_switch_enable_rising.sed tests/cases/clk_switch_no_interlock.sed \
+                   tests/cases/clk_switch_no_enable_hold.sed
 
 test-clk-switch: test-clk-switch-real test-clk-switch-bad
 
