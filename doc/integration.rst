@@ -28,7 +28,8 @@ File                        Contents
 ``netlist/cte.v``           gate-level netlist without fill and tap cells
 ``netlist/cte_physical.v``  the same with fill and taps and the supply pins of every cell
 ``cte.spef``                parasitics of the final layout, the extraction that the timing models were made on
-``sdc/cte_MODE.sdc``        the constraints of each mode as signed off, with the files they source written in place
+``sdc/cte_MODE.sdc``        the constraints of each mode as used in sign-off, with the files they source written
+                            in place
 ``cte_pins.csv``            the pin table (see Pins)
 =========================== ===================================================================================
 
@@ -95,10 +96,9 @@ PHY:
 * each link clock must run for at least 16 of its own cycles after ``phy_rate_sel`` changes;
 * ``phy_rate_sel`` may change only while no flit is on any stream.
 
-A link clock that stops while its half of the switch is enabled holds the other half off until it runs again.
-The old clock needs three of its cycles after the change, and the interface page asks for 16 to leave margin. The
-core clock stops on a low phase for a few cycles of both clocks and restarts on the new one, and every pulse is
-whole.
+A link clock that stops while its half of the switch is requesting or enabled holds the other half off until it runs
+again. The old clock needs six of its cycles after the change, and the interface page asks for 16 to leave margin. The
+core clock stops on a low phase for a few cycles of both clocks and restarts on the new one, and every pulse is whole.
 
 On the tester, ``test_mode`` shuts both link branches of the switch and gives ``scan_clk`` to every register except
 the switch's own, so the link clocks may run or stop while shifting.
@@ -111,18 +111,21 @@ Both resets are active low, asserted asynchronously and released inside the bloc
 =========== ========== =============================================================================================
 Reset       Min. low   What it needs and does
 =========== ========== =============================================================================================
-``rst_n``   40 ns      Both link clocks running. The core's valid outputs and ``ll_tx_ready`` are low within four
-                       core cycles, then the core clock stops. After release the selected link clock starts within
-                       12 of its cycles and the core leaves reset 16 core cycles later.
+``rst_n``   40 ns      Both link clocks running. The core's valid outputs and ``ll_tx_ready`` are low within three
+                       cycles of the slower link clock, even before any core clock runs, then the core clock
+                       stops. After release the selected link clock starts within 12 of its cycles and the core
+                       leaves reset 16 core cycles later. The outputs stay low until two core cycles after that.
 ``presetn`` 40 ns      ``pclk`` running. Resets only the APB side. An APB access may start in the first ``pclk``
                        cycle after release.
 =========== ========== =============================================================================================
 
-At power-up the two resets must overlap, so that the run tag starts from zero. After that each may be pulsed alone.
-Core registers answer over APB from about 100 ns after ``rst_n`` rises, and an earlier access to them completes at
-once with ``apb_pslverr``. The minimum of 40 ns is four ``pclk`` cycles. It covers the switch's six cycles of the
-slower link clock (12 ns) and the two-flop synchronizer through which the APB side sees the core reset. Both
-derivations are in the specification, under Resets.
+At power-up the two resets must overlap, so that the run tag starts from zero. After that each may be pulsed alone,
+but ``rst_n`` and ``presetn`` pulses that overlap or lie less than 100 ns apart count as a reset of both domains:
+``TAG`` may be cleared, and the far end must hold no flits of earlier runs. A ``presetn`` 100 ns or more after
+``rst_n`` rises keeps ``TAG``. Core registers answer over APB from about 100 ns after ``rst_n`` rises, and an earlier
+access to them completes at once with ``apb_pslverr``. The minimum of 40 ns is four ``pclk`` cycles. It covers the
+switch's eight cycles of the slower link clock (16 ns) and the two-flop synchronizer through which the APB side sees
+the core reset. Both derivations are in the specification, under Resets.
 
 Port budgets
 ------------
@@ -260,12 +263,14 @@ do not show; they were not measured on backend-8.
 What was not checked
 --------------------
 
-Backend-8 is signed off: its sign-off run reads SIGNOFF PASS. One of the project's own checks is open: the clock
-tree check finds one clock pin over the 60 ps limit at SS and at FF, 71.5 ps and 70.6 ps at
-``clkbuf_0_apb_clk_split_7/A``, a buffer of the APB tree; sign-off's clock-pin slew at TT passes. It stands in the
-project's list of pending sign-off items. Backend-8's stages up to the global route are those of backend-7, the
-flow of an earlier commit whose inputs to those stages were the same; from the detailed route on it ran with the
-flow of release 1.0.
+The block is not signed off. Backend-8's sign-off run reads SIGNOFF PASS, but the project's own clock tree check
+fails: one clock pin is over the 60 ps limit at SS and at FF, 71.5 ps and 70.6 ps at ``clkbuf_0_apb_clk_split_7/A``, a
+buffer of the APB tree, while sign-off's clock-pin slew at TT passes. It stands in the project's list of pending
+sign-off items. Backend-8 was also built from the RTL of release 1.0, which has six faults at the ports that the
+current RTL mends (listed in "Variolite-CTE release 1.0", What is open), so a new layout and sign-off are needed. The
+resets and the clock switch are described here as the current RTL has them. Backend-8's stages up to the global route
+are those of backend-7, the flow of an earlier commit whose inputs to those stages were the same; from the detailed
+route on it ran with the flow of release 1.0.
 
 * The SRAMs have typical-only Liberty views, so every timing and power figure through them is an estimate.
 * The SRAMs have no layout in the kit. DRC and LVS take them as their LEF pins.

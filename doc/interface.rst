@@ -144,11 +144,13 @@ presented only if ``ll_rx_ready`` was high in cycle *n* - 2. Otherwise the whole
 ``ll_rx_ready`` does, and the link layer must take every beat presented with ``ll_rx_valid`` high.
 
 The receive side is closed after a core reset and after test mode. It opens at the first ``phy_rx_sof`` after the
-drain counter has reached ``DRAIN``. The drain counter restarts at the end of a core reset, when ``CTRL.TEST`` goes
-from 0 to 1, in every cycle in which ``phy_tx`` carries a test beat, and when a run ends. It then counts core cycles
-up to ``DRAIN`` and holds, and ``STATUS.DRAINING`` is high while it is below. A flit that arrives while the receive side is closed is dropped and ``DRAIN_DROP`` counts it. So stale
-test flits still in the loop never reach the link layer, and the receive side opens after a bounded time even when the
-far end sends without a gap.
+drain counter has reached ``DRAIN``, and that flit is the first that can be presented. The drain counter restarts at
+the end of a core reset, when ``CTRL.TEST`` goes from 0 to 1, in every cycle in which ``phy_tx`` carries a beat of a
+test flit or a replay request, and when a run ends. It then counts core cycles up to ``DRAIN`` and holds, and
+``STATUS.DRAINING`` is high while it is below. The counter compares with ``DRAIN`` as it stands, so a write acts at
+once. A flit that arrives while the receive side is closed is dropped and counts in ``DRAIN_DROP`` only, whatever
+``ll_rx_ready`` was. So stale test flits still in the loop never reach the link layer, and the receive side opens
+after a bounded time even when the far end sends without a gap.
 
 Test mode
 ---------
@@ -168,7 +170,8 @@ nothing to send, so it ends at once with ``DONE`` set and no flit sent.
 
 Test flits are sent back to back, one every four cycles, while fewer than ``WINDOW`` flits are outstanding.
 Outstanding flits are those sent after the retire pointer. The run sends ``FLIT_COUNT`` flits (0 means no limit) or
-stops sending after a write of 1 to ``CTRL.STOP``. It ends when nothing is outstanding, or with a loss (below).
+stops sending after a write of 1 to ``CTRL.STOP``. It ends when no flit is outstanding and no replay request waits for
+its slot, or with a loss (below).
 ``STATUS.DONE`` is then set and ``STATUS.RUNNING`` cleared.
 
 The block is in test mode while ``CTRL.TEST`` is 1 or a run is active. Writing 0 to ``CTRL.TEST`` while a run is
@@ -218,12 +221,13 @@ not sent.
 
 The return timer counts cycles while flits are outstanding and restarts whenever ``R`` advances. When it reaches
 ``TIMER`` it restarts, sends a replay request for ``R + 1`` and counts the retry in ``TIMER_EXPIRED``. So a lost last
-flit or a link outage is recovered without a CRC failure. A request made by the timer is outstanding in the same way as any other. ``TIMER_EXPIRED`` counts every expiry,
-including the one that ends the run. When the timer expires for the ``RETRY + 1``-th time
-without ``R`` advancing, the run ends with a loss: ``STATUS.LOSS`` and ``STATUS.DONE`` are set, ``LOST`` counts the
-outstanding flits, a loss record (kind 3, sequence ``R + 1``) appears on ``evt_*`` and a loss entry is logged. ``R``
-is then set to the last sequence number sent, so ``OUTSTANDING`` reads 0 and flits of the run that return later are
-outside the window. With ``RETRY`` at 0 the first expiry ends the run. The timer counts only while a run is active.
+flit or a link outage is recovered without a CRC failure. A request made by the timer is outstanding in the same way
+as any other. ``TIMER_EXPIRED`` counts every expiry, including the one that ends the run. When the timer expires for
+the ``RETRY + 1``-th time without ``R`` advancing, the run ends with a loss: ``STATUS.LOSS`` and ``STATUS.DONE`` are
+set, ``LOST`` counts the outstanding flits, a loss record (kind 3, sequence ``R + 1``) appears on ``evt_*`` and a loss
+entry is logged. ``R`` is then set to the last sequence number sent, so ``OUTSTANDING`` reads 0 and every flit of the
+run whose verdict comes after the expiry is outside the window. No flit is both retired and lost. With ``RETRY`` at 0
+the first expiry ends the run. The timer counts only while a run is active.
 
 Verdict trace
 -------------
@@ -267,11 +271,11 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Bits not listed read as zero and ignore writes. A write to a read-only
-register is ignored and completes without an error. An address not listed
-completes with ``apb_pslverr`` high, ignores a write and reads zero. Counters are 32 bits, saturate at all ones, and
-are cleared by a core reset, by ``CTRL.CLEAR``, and (the test counters) by a start. ``CTRL.CLEAR`` does not clear
-``LOG_COUNT`` or ``CAP_COUNT``, which a start clears. A counter read can wait a few core cycles for the counters'
-shared carry.
+register is ignored and completes without an error. An address not listed completes with ``apb_pslverr`` high, ignores
+a write and reads zero. Counters are 32 bits, saturate at all ones, and are cleared by a core reset, by
+``CTRL.CLEAR``, and (the test counters) by a start. After a clear or start, a counter that it cleared counts only
+later events. ``CTRL.CLEAR`` does not clear ``LOG_COUNT`` or ``CAP_COUNT``, which a start clears. A counter read can
+wait a few core cycles for the counters' shared carry.
 
 ====== ================ ====== ========== ==================================================================
 Offset Name             Access Reset      Contents
@@ -316,7 +320,8 @@ Offset Name             Access Reset      Contents
 0x124  CAP_ADDR         RW     0          bits 11:0 {flit[5:0], beat[1:0], word[3:0]}
 0x128  CAP_DATA         RO     \-         bits ``32*word + 31`` to ``32*word`` of the addressed beat; CAP_ADDR then increments, wrapping to 0
 0x140  TBL_STAGE[i]     RW     \-         at ``0x140 + 4i`` (i = 0 to 15), bits ``32i + 31`` to ``32i`` of the staging word
-0x180  TBL_CMD          WO     \-         bits 5:0 entry, bit 8 table (0 pattern, 1 flip mask), bit 9 0 write, 1 read
+0x180  TBL_CMD          WO     \-         bits 5:0 entry, bit 8 table (0 pattern, 1 flip mask), bit 9 0 write, 1 read;
+                                          reads as zero
 ====== ================ ====== ========== ==================================================================
 
 ``GEN_MODE`` and ``GEN_SEED`` exist for *g* below ``NUM_GEN`` only. ``STATUS`` bits:
@@ -338,11 +343,13 @@ Bit   Name         Set while
 31:24 OUTSTANDING  flits outstanding (0 to 128)
 ===== ============ ==============================================================
 
+Every field of a ``STATUS`` read is taken in one core cycle.
+
 A write to a register at 0x010 to 0x07C while a run is active completes with ``apb_pslverr`` and has no effect, and so
-do ``CTRL.START`` during a run or without ``TEST`` set in the same write, and ``CTRL.CLEAR`` during a run. A
-refused ``CTRL`` write has no effect at all, its ``TEST`` bit included. ``TAG`` and ``ID`` are kept on
-the APB side and are readable at any time. The run tag advances by one (modulo 64) at every accepted start, and
-``rst_n`` does not clear it. ``rst_n`` and ``presetn`` must overlap at power-up.
+do ``CTRL.START`` during a run or without ``TEST`` set in the same write, and ``CTRL.CLEAR`` during a run. A refused
+``CTRL`` write has no effect at all, its ``TEST`` bit included. ``STOP`` without an active run has no effect. ``TAG``
+and ``ID`` are kept on the APB side and are readable at any time. The run tag advances by one (modulo 64) at every
+accepted start, and ``rst_n`` does not clear it. ``rst_n`` and ``presetn`` must overlap at power-up.
 
 Tables
 ~~~~~~
@@ -360,7 +367,7 @@ The APB port follows APB3. Every access to a register other than ``ID`` and ``TA
 domain by a four-phase handshake and back, so ``apb_pready`` rises several ``pclk`` cycles into the access phase.
 ``apb_pslverr`` is valid with ``apb_pready``. A ``LOG_DATA_LO`` read waits for a cycle in which the logger does not
 write, which the logger leaves free in every four cycles. A ``CAP_DATA`` read while a run is active completes with
-``apb_pslverr`` and reads zero.
+``apb_pslverr``, reads zero and leaves ``CAP_ADDR`` as it was.
 
 Where requests meet
 -------------------
@@ -374,6 +381,7 @@ APB capture read and the engine                    a read during a run is refuse
 replay request and a new test flit in one slot     the replay request is sent, the test flit in the next slot
 CRC failure or gap while a request is outstanding  no new request, the verdict is recorded as usual
 timer expiry in the cycle ``R`` advances           the advance wins and the timer restarts
+last expiry of a run one cycle before a verdict    the expiry wins, and a flit of the run is out of the window
 mode write in any beat phase                       takes effect at the next flit boundary of each direction
 start and stop written together                    the start is taken, then the stop
 APB access to the core during a core reset         completes at once with ``apb_pslverr`` and has no effect
@@ -391,14 +399,19 @@ goes on. Each reset is asserted asynchronously and released synchronously by the
 =========== ========== ===================================================================================
 Reset       Min. low   What the block does
 =========== ========== ===================================================================================
-``rst_n``   40 ns      Within four core cycles of ``rst_n`` falling, ``phy_tx_valid``, ``ll_rx_valid``,
-                       ``ll_tx_ready`` and ``evt_valid`` are low. They change only on core clock edges. A flit
-                       in progress on a port is cut. A loss record that is due may be lost, but one that still
-                       comes out is whole and names R + 1 of the run. The core clock then stops. After ``rst_n`` rises, the clock
-                       that ``phy_rate_sel`` names starts within 12 of its cycles and the core leaves reset 16
-                       core cycles later, in mission mode with the receive side closed for ``DRAIN`` cycles.
+``rst_n``   40 ns      Within three cycles of the slower link clock after ``rst_n`` falls, even while no core
+                       clock runs, ``phy_tx_valid``, ``ll_rx_valid``, ``ll_tx_ready`` and ``evt_valid`` are
+                       low, and they stay low until two core cycles after the core leaves reset. A flit in
+                       progress on a port is cut. A loss record that is due may be lost, but one that still
+                       comes out is whole and names R + 1 of the run. The core clock then stops. After ``rst_n``
+                       rises, the clock that ``phy_rate_sel`` names starts within 12 of its cycles and the core
+                       leaves reset 16 core cycles later, in mission mode with the receive side closed for
+                       ``DRAIN`` cycles. The checker then compares with run tag 0 until the next start, and R
+                       is 255.
 ``presetn`` 40 ns      The APB outputs are low from the second ``pclk`` edge after ``presetn`` falls until the
-                       first access after it rises. An access in progress is abandoned.
+                       first access after it rises. An access in progress is abandoned, and a write in it may
+                       or may not take effect. ``TAG`` follows every start that the core takes, also one in an
+                       abandoned access.
 =========== ========== ===================================================================================
 
 Both link clocks must run while ``rst_n`` is low, and each must run for at least 16 of its own cycles after
@@ -407,9 +420,10 @@ cycle after ``presetn`` rises. The APB side learns through two flops that the co
 the core that starts before the core has left reset, or up to three ``pclk`` cycles after, completes at once with
 ``apb_pslverr``. Core registers can therefore be reached from 100 ns after ``rst_n`` rises. An access already handed
 to the core when a core reset begins completes with ``apb_pslverr`` as soon as the reset is seen. ``presetn`` clears
-``TAG`` only while the core is in reset too, as at power-up, so the first start after both resets takes tag 1. A
-``presetn`` alone keeps ``TAG``, so a new run never takes the tag of a run whose flits may still be in the loop. A
-reset of both domains together is a link restart, after which the far end must hold no flits of earlier runs.
+``TAG`` only while the core is in reset too, as at power-up, so the first start after both resets takes tag 1.
+``rst_n`` and ``presetn`` pulses that overlap or lie less than 100 ns apart count as a reset of both domains: ``TAG``
+may be cleared, and the far end must hold no flits of earlier runs. A ``presetn`` 100 ns or more after ``rst_n`` rises
+keeps ``TAG``.
 
 Rate change
 -----------

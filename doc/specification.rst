@@ -80,12 +80,13 @@ flop, because the unit masks the CRC and FEC bytes with it in front of its XOR t
 Counters and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The counters are the largest block of flops outside the datapaths. Each counter except ``TX_FLITS`` and ``LOST`` has
-a 4-bit prescaler of its own, and the upper 28 bits of all of them share one clock-gated incrementer. This halves the
+The counters are the largest block of flops outside the datapaths. Each counter except ``TX_FLITS`` and ``LOST`` has a
+4-bit prescaler of its own, and the upper 28 bits of all of them share one clock-gated incrementer. This halves the
 logger, at the price of a wait of a few core cycles on an APB counter read. The shared carry is spread over three
-cycles to meet timing. Clock gates sit on the registers that idle in mission mode or change rarely: the history read
-register, the comparator's alignment registers, the builder's beat registers, the 16 staging words, the log's upper
-word register and the counters' upper bits.
+cycles to meet timing. A clear or start chooses no carry in its own cycle and drops one in its read or write cycle,
+which stays pending unless its counter was cleared, so no carry lands in cleared bits. Clock gates sit on the
+registers that idle in mission mode or change rarely: the history read register, the comparator's alignment registers,
+the builder's beat registers, the 16 staging words, the log's upper word register and the counters' upper bits.
 
 Memories
 --------
@@ -138,29 +139,33 @@ Clock        Source           Period  Relation
 ``scan_clk`` tester           10 ns   shift only
 ============ ================ ======= =====================================================
 
-The core clock comes from ``cte_clk_switch``, which is built from kit cells. Each link half has a three-flop reset
-synchronizer and a two-flop request synchronizer in its own clock, a falling-edge enable flop, and an AND3 of the
-clock, the enable and the inverted ``test_mode``. A half requests its clock only when ``phy_rate_sel`` names it,
-``test_mode`` is low, ``rst_n`` has been high for three of its cycles and the other half's enable, synchronized back, is
-low. So one clock stops on a low phase before the other starts. An OR3 joins the two halves and the scan branch,
-``scan_clk`` ANDed with ``test_mode``, so the scan mux costs no extra stage. Because ``test_mode`` forces both link
-branches low directly, a link clock parked high on the tester cannot block ``scan_clk``. The switch's gates are SLVT
-and sit at the root of the clock tree. A separate test mux gives ``scan_clk`` to the ``pclk`` registers.
+The core clock comes from ``cte_clk_switch``, which is built from kit cells. Each link half has, in its own clock, a
+three-flop reset synchronizer, a four-flop request synchronizer, a falling-edge enable flop and a busy flop, and an
+AND3 of the clock, the enable and the inverted ``test_mode``. Busy is set from the second request flop to one cycle
+after the enable falls, and each half reads the other's busy through two flops of its own clock. A half requests its
+clock only when ``phy_rate_sel`` names it, ``test_mode`` is low, its reset synchronizer is clear and the other half is
+seen idle, and its enable loads 1 only while the other half is still seen idle. So both enables are never high
+together, for any timing of ``phy_rate_sel``, and one clock stops on a low phase before the other starts. An OR3 joins
+the two halves and the scan branch, ``scan_clk`` ANDed with ``test_mode``, so the scan mux costs no extra stage.
+Because ``test_mode`` forces both link branches low directly, a link clock parked high on the tester cannot block
+``scan_clk``. The switch's gates are SLVT and sit at the root of the clock tree. A separate test mux gives
+``scan_clk`` to the ``pclk`` registers.
 
 A rate change takes these steps, in source cycles:
 
-=================================================== ========================
+=================================================== ===========================
 Step                                                Cycles
-=================================================== ========================
-old request falls through its synchronizer          2 of the old clock
+=================================================== ===========================
+old request falls through its four flops            4 of the old clock
 old enable falls at the next falling edge           0.5 to 1 of the old clock
-new half sees the old enable low                    2 of the new clock
-new request rises through its synchronizer          2 of the new clock
+old busy falls one cycle later                      up to 1 of the old clock
+new half sees it through two flops                  2 to 3 of the new clock
+new request rises through its four flops            4 of the new clock
 new enable rises at the next falling edge           0.5 to 1 of the new clock
-=================================================== ========================
+=================================================== ===========================
 
-The old clock must therefore keep running for at least three of its cycles after ``phy_rate_sel`` changes, and the
-interface page asks for 16 to leave margin. A link clock that stopped with its enable set would hold the other half
+The old clock must therefore keep running for at least six of its cycles after ``phy_rate_sel`` changes, and the
+interface page asks for 16 to leave margin. A link clock that stopped with its half busy would hold the other half
 off for good, which is why both clocks must run during ``rst_n`` and after a rate change.
 
 Insertion delay is budgeted as about 100 ps from either link-clock pin to the root, switch included, and 250 ps for
@@ -235,38 +240,45 @@ some 4,800 within 20 um of the two stream edges, and the global route overflowed
 Resets
 ------
 
-The core uses synchronous resets only, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` clears a chain
+The core logic uses synchronous resets, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` clears a chain
 of 16 flops in ``cte_rst_sync`` at once, and its output resets the core logic at the next core clock edge. After
 ``rst_n`` rises and the clock runs again, the chain releases the core 16 core cycles later.
 
-The output valids and ``ll_tx_ready`` are cleared in their own output registers by a second, two-flop synchronized
-copy of the core reset, so they change only on core clock edges. The neighbours sample these pins with the same link
-clock, and a mid-cycle change could leave their flops metastable or let two of their flops disagree. The
-pass-through pipelines take their reset one cycle after ``ll_tx_ready`` falls, so a beat accepted while ready was high
-always reaches its input register before the pipeline clears.
+The port registers of ``phy_tx_valid``, ``ll_rx_valid``, ``ll_tx_ready`` and ``evt_valid`` (with ``phy_tx_sof`` and
+``ll_rx_sof``) are the exception. ``port_rst`` clears them asynchronously, because at power-up the switch's enable
+flops start at random and may give no core clock at all while ``rst_n`` is low. ``port_rst`` comes from two flops on
+the core clock that shift the core reset and that the switch's ``link_rst`` sets at once. ``link_rst`` rises when the
+reset synchronizer of the running half has taken ``rst_n``, or that of either half while none runs (of both while both
+enables are high, as a random power-up state can leave them), so the ports are low within three cycles of the slower
+link clock after ``rst_n`` falls. The core reset is high whenever ``link_rst`` falls, so ``port_rst`` is released two
+core cycles after the core reset chain. ``ll_tx_ready`` is also held low while the core reset is high, so it cannot
+rise before ``port_rst`` arrives. The pass-through pipelines take their reset from ``port_rst`` at the next core clock
+edge, so a beat accepted while ready was high always reaches its input register before the pipeline clears.
 
 The clock switch is never cleared asynchronously, since clearing the enable flops during a high phase would cut a
 core clock pulse. Instead ``rst_n`` passes through a three-flop synchronizer in each link clock and removes the
-request at the input of the request synchronizer. After ``rst_n`` falls, the core clock therefore gives at least five
-more rising edges before it stops, and the output registers are clear after at most four.
+request at the input of the request flops. After ``rst_n`` falls, the core clock therefore gives at least seven more
+rising edges before it stops: three while the reset synchronizer takes ``rst_n``, after which ``link_rst`` rises, and
+four while the request leaves its flops.
 
 ``presetn`` passes through a two-flop synchronizer on ``pclk`` and resets only the APB side. A running test goes on,
-and the run tag is kept when ``rst_n`` alone is pulsed. ``presetn`` clears the run tag only while the core is in
-reset too. The message model found that a tag cleared by ``presetn`` alone lets a run that follows a core reset take
-the tag of the run before it, whose flits may still be in the loop, so a stale flit is retired as the new run's
-first flit.
+and the run tag is kept when ``rst_n`` alone is pulsed. ``presetn`` clears the run tag only while the core is in reset
+too. The tag advances on every rising acknowledge of a start, whatever ``presetn`` has done to the access, so it
+follows every start that the core takes. The message model found that a tag cleared by ``presetn`` alone lets a run
+that follows a core reset take the tag of the run before it, whose flits may still be in the loop, so a stale flit is
+retired as the new run's first flit.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must be low long enough to clear the switch and to be seen by the ``pclk`` side:
 
-* The switch flushes in six cycles of the slower link clock: three for the reset synchronizer, two for the request
-  synchronizer and one to the falling edge of the enable flop. At 2 ns that is 12 ns.
+* The switch flushes in eight cycles of the slower link clock: three for the reset synchronizer, four for the request
+  flops and one to the falling edge of the enable flop. At 2 ns that is 16 ns.
 * The core is reset and its outputs are clear before the clock stops, so the core adds nothing.
 * The ``pclk`` side learns of the core reset through a two-flop synchronizer, and must see it on three ``pclk`` edges
   to refuse core accesses safely, which takes 30 ns. The core reset lasts the ``rst_n`` pulse plus the clock restart
-  and 16 core cycles, so a 12 ns pulse already gives more than 30 ns at either rate.
+  and 16 core cycles, so a 16 ns pulse already gives more than 30 ns at either rate.
 
 We state 40 ns, four ``pclk`` cycles, as the minimum for both ``rst_n`` and ``presetn``. ``presetn`` must cover the
 two-flop synchronizer on ``pclk`` (20 ns) and one more edge to clear the APB registers. A handshake in progress
@@ -279,7 +291,9 @@ Crossings
 Crossings between ``pclk`` and the core use four-phase request and acknowledge handshakes through ``cte_sync``. Their
 data registers have no reset, so a reset on the sending side drops only the request. ``phy_rate_sel`` has a
 synchronizer in each link clock, inside the switch. The core reset status is synchronized into ``pclk``. Every
-crossing is bounded in the constraints by a maximum delay without clock latency and has no hold check.
+crossing but one is bounded in the constraints by a maximum delay without clock latency and has no hold check. The
+exception is ``link_rst``, which sets the two port reset flops asynchronously. They are released while their input,
+the core reset, is high, so their set pins have no recovery or removal check.
 
 On the core side, the register block takes a decode cycle after it captures a request. In it, the word to be read is
 registered, with the staging-word select as a one-hot register, so that no address bit drives the 512-bit staging
@@ -449,6 +463,5 @@ cycles (about half an hour, outside CI), and a formal proof covers the saturatio
 The block is flat, with no hardened block or black box inside it, so it is a single sign-off level and its flat
 timing is that level's own timing.
 
-The RTL is frozen at commit 31adf88, the last change to ``rtl/``. A later change to it needs a reason from a report,
-a review finding or a failing test, named in its commit, and every landing reruns the bench, its coverage and the
-mutants.
+The RTL was frozen at commit 31adf88. A later change to it needs a reason from a report, a review finding or a failing
+test, named in its commit, and every landing reruns the bench, its coverage and the mutants.
