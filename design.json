@@ -72,14 +72,14 @@
       "+test=workload",
       "+test=rx_ready",
       "+test=flips",
-      "+test=replay",
+      "+test=replay,race_expiry,status_pair",
       "+test=capture",
-      "+test=apb",
+      "+test=apb,race_clear",
       "+test=modes",
-      "+test=resets",
-      "+test=reset_apb",
+      "+test=resets,reset_ready",
+      "+test=reset_apb,tag_cut",
       "+test=rate",
-      "+test=powerup",
+      "+test=powerup,powerup_ports",
       "+test=model"
     ]
   },

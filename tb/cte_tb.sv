@@ -126,6 +126,7 @@ module cte_tb;
   cte_tb_score sb;
   cte_tb_apb_master apb;
 
+  typedef string string_queue_t [$];
   string test_name;
   real hi_period;
   real lo_period;
@@ -263,6 +264,7 @@ module cte_tb;
   int rst_edges;
   bit rst_prev;
   bit rst_seen_low;
+  bit rst_ready_dropped;
   longint reset_end_cycle;
   bit monitor_on;
   bit edge_check_on;
@@ -341,6 +343,7 @@ module cte_tb;
       rst_phase = 1;
       rst_edges = 0;
       rst_seen_low = 0;
+      rst_ready_dropped = 0;
       reset_cut();
     end
     if (rst_n && !rst_prev && rst_phase == 1) begin
@@ -349,6 +352,13 @@ module cte_tb;
       rst_edges = 0;
     end
     rst_prev = rst_n;
+
+    // once low in a core reset, ready stays low until the core has left it, at least 16 cycles after rst_n rose
+    if (rst_phase != 0 && !ll_tx_ready)
+      rst_ready_dropped = 1;
+    if (monitor_on && rst_ready_dropped && ll_tx_ready && (rst_phase == 1 || rst_phase == 2 && rst_edges < 15))
+      fail($sformatf("ll_tx_ready rose in a core reset, %0d cycles after rst_n %s", rst_edges + 1,
+                     rst_phase == 1 ? "fell" : "rose"));
     if (rst_phase == 1) begin
       rst_edges++;
       if (rst_edges >= 4 && monitor_on) begin
@@ -1011,6 +1021,7 @@ module cte_tb;
     rate_hi = select_hi;
     rst_n = 0;
     presetn = 0;
+    tag_model = 0;
     #(45 + ($urandom % 20));
     presetn = 1;
     #($urandom % 5000 * 0.001);
@@ -1224,6 +1235,7 @@ module cte_tb;
     rst_edges = 0;
     rst_prev = 0;
     rst_seen_low = 0;
+    rst_ready_dropped = 0;
     reset_end_cycle = 0;
     monitor_on = 0;
     edge_check_on = 0;
@@ -1252,9 +1264,13 @@ module cte_tb;
   initial begin
     longint limit_ns;
     string name;
+    string names [$];
     if (!$value$plusargs("test=%s", name))
       name = "workload";
-    limit_ns = test_limit_ns(name);
+    names = split_names(name);
+    limit_ns = 0;
+    foreach (names[i])
+      limit_ns += test_limit_ns(names[i]);
     #(limit_ns * 1.0);
     fail($sformatf("watchdog: test %s not finished after %0d ns", name, limit_ns));
     finish_bench();

@@ -55,6 +55,7 @@ package cte_tb_score_pkg;
       longint made;
       longint due;
       int tests_after;
+      bit after_loss;
     } request_t;
     request_t requests [$];
 
@@ -69,8 +70,18 @@ package cte_tb_score_pkg;
       int id;
       int log_index;
       bit ends_run;
+      bit race;
+      bit late_window;
     } record_t;
     record_t records [$];
+
+    // state before an advance that met the expiry ending the run, kept in case the expiry wins
+    logic [7:0] race_retire;
+    longint race_retired;
+    bit race_active;
+    longint race_timer_base;
+    int race_timer_requests;
+    bit race_request_out;
 
     longint count_lo [N_COUNTERS];
     longint count_hi [N_COUNTERS];
@@ -346,7 +357,7 @@ package cte_tb_score_pkg;
         if (y !== replay_request(tag, s))
           fail($sformatf("replay request for %0d malformed (tag %0d expected):%s", s, tag,
                          first_bytes_differing(y, replay_request(tag, s))));
-        if (!active && !allow_late_requests)
+        if (!active && !allow_late_requests && !(requests.size() > 0 && requests[0].after_loss))
           fail($sformatf("replay request for %0d with no run active", s));
         count(N_TX_REPLAY, 1);
         if (requests.size() > 0) begin
@@ -437,6 +448,7 @@ package cte_tb_score_pkg;
       r.made = beat3;
       r.due = beat3 + 24;
       r.tests_after = 0;
+      r.after_loss = 0;
       requests.push_back(r);
       request_out = 1;
     endfunction
@@ -495,6 +507,8 @@ package cte_tb_score_pkg;
       rec.id = id;
       rec.log_index = -1;
       rec.ends_run = 0;
+      rec.race = 0;
+      rec.late_window = 0;
       // a core reset is under way: a record may still come out, and nothing it counts survives
       if (cut) begin
         rec.optional = 1;
@@ -565,6 +579,18 @@ package cte_tb_score_pkg;
             add_capture(x);
           end
           if (s == 8'(retire + 1)) begin
+            // An advance whose record meets the expiry that ends the run may lose to it. The flit is then outside
+            // the window (kind 1) and the loss follows, so both orders are kept open until the record shows.
+            if (mask == '0 && active && loss_expected && beat3 + 5 >= timer_base + timer - 8 &&
+                beat3 + 5 <= timer_base + timer + 8) begin
+              rec.race = 1;
+              race_retire = retire;
+              race_retired = retired;
+              race_active = active;
+              race_timer_base = timer_base;
+              race_timer_requests = timer_requests;
+              race_request_out = request_out;
+            end
             retire = s;
             retired++;
             request_out = 0;
@@ -604,6 +630,15 @@ package cte_tb_score_pkg;
         return -1;
       end
       if (kind == K_LOSS) begin
+        // a loss ahead of the record of an advance that met it: the expiry came first
+        foreach (records[i])
+          if (records[i].race) begin
+            take_back(records[i].seq);
+            records[i].race = 0;
+            records[i].kind = K_WINDOW;
+            records[i].late_window = 1;
+            records[i].ends_run = 0;
+          end
         if (!loss_expected || !active)
           fail($sformatf("loss record for %0d not expected", seq));
         if (seq != 8'(retire + 1) || mask != '0 || crc_err)
@@ -613,13 +648,13 @@ package cte_tb_score_pkg;
         count_lo[N_LOST] = sent - retired;
         count_hi[N_LOST] = sent - retired;
         count(N_TIMER_EXPIRED, 1);
-        add_log(L_LOSS, tag, 8'(retire + 1), '0, index);
-        if (index >= 0)
-          log[index].cycle = cycle;
+        add_loss_log(8'(retire + 1), cycle);
         ended_loss = 1;
         active = 0;
         loss_expected = 0;
-        requests.delete();
+        // a request already on its way to phy_tx when the run ended may still come out within its usual bound
+        foreach (requests[i])
+          requests[i].after_loss = 1;
         end_cycle = cycle;
         note($sformatf("loss record for %0d, %0d flits lost", seq, sent - retired));
         retire = 8'(sent - 1);
@@ -628,8 +663,18 @@ package cte_tb_score_pkg;
       end
       while (records.size() > 0) begin
         r = records[0];
-        if (seq == r.seq && mask == r.mask && crc_err == r.crc_err && (kind == r.kind || kind == r.alt_kind)) begin
+        if (seq == r.seq && mask == r.mask && crc_err == r.crc_err && (kind == r.kind || kind == r.alt_kind ||
+            r.race && kind == K_WINDOW)) begin
           void'(records.pop_front());
+          if (r.race && kind == K_WINDOW) begin
+            take_back(r.seq);
+            r.ends_run = 0;
+            r.late_window = 1;
+          end
+          if (r.late_window) begin
+            add_log(L_WINDOW, tag, r.seq, '0, index);
+            r.log_index = index;
+          end
           latency = int'(cycle - r.beat3);
           if (latency > verdict_max)
             verdict_max = latency;
@@ -661,6 +706,49 @@ package cte_tb_score_pkg;
       return -1;
     endfunction
 
+    // The log is written in the order of the records, so a loss entry goes ahead of entries already made for
+    // returned flits whose records are still to come.
+    function void add_loss_log(input logic [7:0] seq, input longint cycle);
+      log_t e;
+      int index;
+      int first;
+      first = -1;
+      foreach (records[i])
+        if (records[i].log_index >= 0 && (first < 0 || records[i].log_index < first))
+          first = records[i].log_index;
+      if (first < 0 || log.size() >= 512) begin
+        add_log(L_LOSS, tag, seq, '0, index);
+        if (index >= 0)
+          log[index].cycle = cycle;
+        return;
+      end
+      e.kind = L_LOSS;
+      e.tag = tag;
+      e.seq = seq;
+      e.mask = '0;
+      e.cycle = cycle;
+      log.insert(first, e);
+      log_total++;
+      foreach (records[i])
+        if (records[i].log_index >= first)
+          records[i].log_index++;
+    endfunction
+
+    // the expiry came first: the advance is taken back and the flit counts as outside the window
+    function void take_back(input logic [7:0] seq);
+      retire = race_retire;
+      retired = race_retired;
+      active = race_active;
+      timer_base = race_timer_base;
+      timer_requests = race_timer_requests;
+      request_out = race_request_out;
+      loss_expected = 1;
+      count_lo[N_RX_GOOD]--;
+      count_hi[N_RX_GOOD]--;
+      count(N_RX_OUT_WINDOW, 1);
+      note($sformatf("flit %0d outside the window: the expiry that ends the run came first", seq));
+    endfunction
+
     function void tick(input longint cycle);
       while (records.size() > 0 && records[0].beat3 + 6 < cycle) begin
         if (!records[0].optional)
@@ -668,7 +756,8 @@ package cte_tb_score_pkg;
         void'(records.pop_front());
       end
       while (requests.size() > 0 && requests[0].due < cycle) begin
-        fail($sformatf("no replay request for %0d sent", requests[0].seq_lo));
+        if (!requests[0].after_loss)
+          fail($sformatf("no replay request for %0d sent", requests[0].seq_lo));
         void'(requests.pop_front());
       end
     endfunction

@@ -9,25 +9,48 @@
     endcase
   endfunction
 
-  task automatic run_test(input string name);
-    note($sformatf("test %s, lclk_hi %0.3f ns, lclk_lo %0.3f ns, pclk %0.3f ns", name, hi_period, lo_period,
-                   p_period));
-    case (name)
-      "workload": test_workload();
-      "rx_ready": test_rx_ready();
-      "flips": test_flips();
-      "replay": test_replay();
-      "capture": test_capture();
-      "apb": test_apb();
-      "modes": test_modes();
-      "resets": test_resets();
-      "reset_apb": test_reset_apb();
-      "rate": test_rate();
-      "powerup": test_powerup();
-      "model": test_model();
-      default: fail($sformatf("no test named %s", name));
-    endcase
-    wait_quiet(4000);
+  // a run may name several tests, with commas between them, which then follow one another
+  function automatic string_queue_t split_names(input string names);
+    string_queue_t list;
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    return list;
+  endfunction
+
+  task automatic run_test(input string names);
+    string_queue_t list;
+    list = split_names(names);
+    foreach (list[i]) begin
+      note($sformatf("test %s, lclk_hi %0.3f ns, lclk_lo %0.3f ns, pclk %0.3f ns", list[i], hi_period, lo_period,
+                     p_period));
+      case (list[i])
+        "workload": test_workload();
+        "rx_ready": test_rx_ready();
+        "flips": test_flips();
+        "replay": test_replay();
+        "capture": test_capture();
+        "apb": test_apb();
+        "modes": test_modes();
+        "resets": test_resets();
+        "reset_apb": test_reset_apb();
+        "rate": test_rate();
+        "powerup": test_powerup();
+        "model": test_model();
+        "race_expiry": test_race_expiry();
+        "race_clear": test_race_clear();
+        "reset_ready": test_reset_ready();
+        "powerup_ports": test_powerup_ports();
+        "tag_cut": test_tag_cut();
+        "status_pair": test_status_pair();
+        default: fail($sformatf("no test named %s", list[i]));
+      endcase
+      wait_quiet(4000);
+    end
   endtask
 
   function automatic logic [30:0] random_seed();
@@ -1617,5 +1640,432 @@
     if (sb.count_lo[N_RX_OTHER_TYPE] < 1)
       fail("case 15: the returned request was not dropped as another type");
     far.clear_faults();
+    leave_test();
+  endtask
+
+  // ---------------------------------------------------------------- power-up between tests
+  // Both resets again, so TAG starts from 0, and a far end that keeps nothing of earlier runs
+  task automatic fresh_start(input bit select_hi);
+    wait_quiet(4000);
+    sb.end_run();
+    sb.start_fuzz = 0;
+    far.flush();
+    far.clear_faults();
+    loop_direct = 0;
+    ready_mode = 0;
+    rx_junk = 0;
+    rx_period = 0;
+    rx_random_header = 0;
+    after_reset_rule = 1;
+    if (rate_hi != select_hi)
+      switch_rate(select_hi);
+    // the resets fall between two clock edges, never on one
+    #((100 + $urandom % 800) * 0.001 * (rate_hi ? hi_period : lo_period));
+    power_up(select_hi);
+    apb.stage_known = 0;
+  endtask
+
+  // ---------------------------------------------------------------- return timer against an advance
+  // With RETRY 0 and TIMER 150 the returned flit's verdict meets the expiry that ends the run. Either the advance
+  // wins and the run ends normally, or the expiry wins and the flit is outside the window; it is never both.
+  task automatic test_race_expiry();
+    fresh_start(1);
+    standard_config(16);
+    enter_test();
+    apb.cfg(A_TIMER, 150);
+    apb.cfg(A_RETRY, 0);
+
+    // one flit, returned whole with beat 0 136 to 142 cycles after it left
+    for (int latency = 136; latency <= 142; latency++) begin
+      race_loop(latency, 0);
+      run_and_check(1, 2000);
+      apb.check_log(4);
+      race_outcome(1);
+    end
+
+    // eight flits, only flit 0 returned
+    for (int latency = 138; latency <= 140; latency++) begin
+      race_loop(latency, 0);
+      for (int s = 1; s < 8; s++)
+        far.drop_count[s] = 1;
+      run_and_check(8, 3000);
+      apb.check_log(4);
+      race_outcome(8);
+    end
+
+    // flit 0 returned with a bad CRC, so its replay request waits for a slot while the run ends with a loss
+    for (int latency = 139; latency <= 144; latency++) begin
+      race_loop(latency, 1);
+      run_and_check(1, 2000);
+      apb.check_log(4);
+    end
+    far.clear_faults();
+    leave_test();
+  endtask
+
+  task automatic race_loop(input int latency, input bit corrupt);
+    string how;
+    wait_quiet(2000);
+    far.flush();
+    far.clear_faults();
+    far.latency = latency;
+    far.replay_latency = 20;
+    if (corrupt)
+      far.corrupt_count[0] = 1;
+    how = "";
+    if (corrupt)
+      how = ", with a bad CRC";
+    note($sformatf("flit 0 comes back %0d cycles after it left%s", latency, how));
+  endtask
+
+  task automatic race_outcome(input int flits);
+    logic [31:0] good;
+    logic [31:0] outside;
+    logic [31:0] lost;
+    logic [31:0] expired;
+    apb.rd(counter_address(N_RX_GOOD), good);
+    apb.rd(counter_address(N_RX_OUT_WINDOW), outside);
+    apb.rd(counter_address(N_LOST), lost);
+    apb.rd(counter_address(N_TIMER_EXPIRED), expired);
+    if (good + lost != flits || good + outside != 1 || expired != (good == 1 && flits == 1 ? 0 : 1))
+      fail($sformatf("flit 0 of %0d both retired and lost: RX_GOOD %0d, RX_OUT_WINDOW %0d, LOST %0d, %s %0d", flits,
+                     good, outside, lost, "TIMER_EXPIRED", expired));
+  endtask
+
+  // ---------------------------------------------------------------- counter clear against a prescaler carry
+  bit clear_watch = 0;
+  longint clear_tx_sofs [$];
+  longint clear_rx_sofs [$];
+
+  always @(posedge tb_clk) begin
+    if (clear_watch && ll_tx_valid && ll_tx_ready && ll_tx_sof)
+      clear_tx_sofs.push_back(cyc);
+    if (clear_watch && ll_rx_valid && ll_rx_sof)
+      clear_rx_sofs.push_back(cyc);
+  end
+
+  function automatic int count_from(ref longint cycles [$], input longint first);
+    int n;
+    n = 0;
+    foreach (cycles[i])
+      if (cycles[i] >= first)
+        n++;
+    return n;
+  endfunction
+
+  // Streams back to back make every counter wrap its prescaler once in 64 cycles. The write is moved by one cycle
+  // at a time against the streams, so the clear or start acts once in every cycle of that period.
+  task automatic test_race_clear();
+    logic [31:0] q;
+    longint written;
+    longint done;
+    fresh_start(1);
+    wait_open();
+
+    // CTRL.CLEAR in mission mode, LL_TX_FLITS and LL_RX_FLITS read after the streams stop
+    for (int offset = 0; offset < 64; offset++) begin
+      apb.wr(A_CTRL, C_CLEAR);
+      @(posedge pclk);
+      tx_gap_max = 0;
+      gen_rx_gap_max = 0;
+      tx_left = 1000;
+      gen_rx_left = 1000;
+      tx_next = cyc + 2 + offset;
+      gen_rx_next = cyc + 2 + offset;
+      clear_tx_sofs.delete();
+      clear_rx_sofs.delete();
+      clear_watch = 1;
+      repeat (12) @(posedge pclk);
+      apb.wr(A_CTRL, C_CLEAR);
+      written = u_apb.start_cycle;
+      done = cyc;
+      tx_left = 0;
+      gen_rx_left = 0;
+      wait_quiet(2000);
+      clear_watch = 0;
+      wait_cycles(60);
+      apb.rd(A_LL_RX_FLITS, q);
+      check_range($sformatf("LL_RX_FLITS after CTRL.CLEAR at offset %0d", offset), q,
+                   count_from(clear_rx_sofs, done + 4), count_from(clear_rx_sofs, written - 4));
+      apb.rd(A_LL_TX_FLITS, q);
+      check_range($sformatf("LL_TX_FLITS after CTRL.CLEAR at offset %0d", offset), q,
+                   count_from(clear_tx_sofs, done + 4), count_from(clear_tx_sofs, written - 4));
+    end
+
+    // a start and a stop in one write, with other-type flits back to back in test mode
+    enter_test();
+    for (int offset = 0; offset < 64; offset++) begin
+      apb.wr(A_CTRL, C_TEST | C_CLEAR);
+      sb.clear_counts();
+      @(posedge pclk);
+      gen_rx_gap_max = 0;
+      gen_rx_left = 1000;
+      gen_rx_next = cyc + 2 + offset;
+      repeat (12) @(posedge pclk);
+      tag_model = tag_model + 1;
+      sb.start(tag_model, cyc);
+      sb.stop(cyc);
+      sb.start_fuzz = 1;
+      apb.wr(A_CTRL, C_TEST | C_START | C_STOP);
+      sb.start_fuzz = 0;
+      sb.fuzz_until = cyc + 4;
+      gen_rx_left = 0;
+      wait_done(2000);
+      for (int i = N_RX_FLITS; i <= N_RX_OTHER_TYPE; i += N_RX_OTHER_TYPE - N_RX_FLITS) begin
+        apb.rd(counter_address(i), q);
+        check_range($sformatf("%s after a start at offset %0d", counter_name(i), offset), q, sb.count_lo[i],
+                    sb.count_hi[i]);
+      end
+    end
+    leave_test();
+
+    // counters back to zero for the mission checks
+    wait_open();
+    apb.wr(A_CTRL, C_CLEAR);
+    dd_lo = 0;
+    dd_hi = 0;
+    dl_lo = 0;
+    dl_hi = 0;
+    drop_lo = 0;
+    drop_hi = 0;
+    llrx_lo = 0;
+    llrx_hi = 0;
+    lltx_lo = 0;
+    lltx_hi = 0;
+    mission_traffic(6, 6, 0);
+    check_mission_counters();
+  endtask
+
+  // ---------------------------------------------------------------- rst_n in test mode with a flit waiting
+  // Test mode without a run holds ll_tx_ready low while the link layer offers beat 0. Nothing returns, so every
+  // port output stays low from rst_n falling until the core has left reset.
+  task automatic test_reset_ready();
+    fresh_start(1);
+    wait_open();
+    for (int i = 0; i < 8; i++) begin
+      if (i == 4)
+        switch_rate(0);
+      enter_test();
+      tx_gap_max = 0;
+      tx_left = 1;
+      wait_cycles(8 + i);
+      fork
+        core_reset(40.0, ($urandom % 1000) * 0.001 * (rate_hi ? hi_period : lo_period), 0, 0);
+        outputs_low_in_reset();
+      join
+      wait_quiet(2000);
+      wait_open();
+    end
+    mission_traffic(6, 6, 0);
+    check_mission_counters();
+  endtask
+
+  function automatic string port_outputs();
+    return $sformatf("ll_tx_ready %b phy_tx_valid %b ll_rx_valid %b evt_valid %b", ll_tx_ready, phy_tx_valid,
+                     ll_rx_valid, evt_valid);
+  endfunction
+
+  task automatic outputs_low_in_reset();
+    int cycles;
+    int after;
+    wait (!rst_n);
+    cycles = 0;
+    after = 0;
+    while (after < 16) begin
+      @(posedge tb_clk);
+      cycles++;
+      if (rst_n)
+        after++;
+      if (ll_tx_ready || phy_tx_valid || ll_rx_valid || evt_valid) begin
+        fail($sformatf("port output high %0d cycles after rst_n fell in test mode (%s)", cycles, port_outputs()));
+        break;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- power-up from start states made at the ports
+  // Both resets fall at a random moment of a rate change, so the switch may have no enable high and give no core
+  // clock for the whole reset. The port outputs must be low four lclk_lo cycles after rst_n falls and stay low
+  // until the core has left reset.
+  task automatic test_powerup_ports();
+    fresh_start(1);
+    for (int i = 0; i < 48; i++) begin
+      bit to_hi;
+      real delay;
+      wait_quiet(2000);
+      wait_cycles(4 + int'($urandom % 8));
+      to_hi = !rate_hi;
+      delay = 0.5 * i + ($urandom % 500) * 0.001;
+      monitor_on = 0;
+      edge_check_on = 0;
+      phy_rate_sel = to_hi;
+      #(delay);
+      fork
+        begin
+          rst_n = 0;
+          presetn = 0;
+          #(40.0 + ($urandom % 20));
+          presetn = 1;
+          rst_n = 1;
+        end
+        begin
+          if (to_hi)
+            @(negedge lclk_hi);
+          else
+            @(negedge lclk_lo);
+          rate_hi = to_hi;
+        end
+        outputs_low_at_powerup(to_hi, delay);
+      join
+      tag_model = 0;
+      wait_core_out(400);
+      id_check();
+      if (i % 8 == 7) begin
+        wait_open();
+        mission_traffic(4, 4, 0);
+        check_mission_counters();
+      end
+    end
+  endtask
+
+  task automatic outputs_low_at_powerup(input bit to_hi, input real delay);
+    real fall;
+    real rose;
+    real core_period;
+    string when;
+    fall = $realtime;
+    rose = -1.0;
+    core_period = to_hi ? hi_period : lo_period;
+    #(4 * lo_period);
+    forever begin
+      if (rst_n && rose < 0)
+        rose = $realtime;
+      if (ll_tx_ready && rose >= 0 && $realtime >= rose + 16 * core_period)
+        break;
+      if (ll_tx_ready || phy_tx_valid || ll_rx_valid || evt_valid) begin
+        when = "";
+        if (rose >= 0)
+          when = " and rose again";
+        fail($sformatf("port output high %0.3f ns after both resets fell %0.3f ns into a rate change%s (%s)",
+                       $realtime - fall, delay, when, port_outputs()));
+        break;
+      end
+      if ($realtime > fall + 2000.0)
+        break;
+      @(phy_tx_valid or ll_rx_valid or evt_valid or ll_tx_ready or rst_n or posedge lclk_lo);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- presetn cutting a start
+  // TAG must name the run that the core started, also when presetn abandoned the CTRL write that started it
+  task automatic test_tag_cut();
+    fresh_start(1);
+    standard_config(16);
+    enter_test();
+    apb.cfg(A_TIMER, 300);
+    apb.cfg(A_RETRY, 0);
+    for (int after_edge = 1; after_edge <= 2; after_edge++) begin
+      bit taken;
+      cut_start(after_edge, taken);
+
+      // a start that is not cut, with the flits of the cut run coming back during it
+      far.hold_all = 0;
+      start_run(4);
+      while (sb.sent < 2)
+        @(posedge tb_clk);
+      far.release_held(cyc);
+      wait_done(3000);
+      apb.check_test_counters();
+      if (taken && sb.count_lo[N_RX_OTHER_TAG] != 4)
+        fail($sformatf("%0d flits of the cut run dropped as another run's, expected 4", sb.count_lo[N_RX_OTHER_TAG]));
+    end
+    far.clear_faults();
+    leave_test();
+  endtask
+
+  // a CTRL write of TEST and START, with presetn falling just after the given pclk edge past its setup edge
+  task automatic cut_start(input int after_edge, output bit taken);
+    logic [31:0] q;
+    bit error;
+    bit aborted;
+    logic [5:0] tag_before;
+    string what;
+    far.flush();
+    far.clear_faults();
+    far.hold_all = 1;
+    apb.cfg(A_FLIT_COUNT, 4);
+    tag_before = tag_model;
+    tag_model = tag_model + 1;
+    sb.start(tag_model, cyc);
+    fork
+      apb.request(1, A_CTRL, C_TEST | C_START, q, error, aborted);
+      begin
+        wait (apb_psel);
+        @(posedge pclk);
+        repeat (after_edge) @(posedge pclk);
+        #(1.0);
+        presetn = 0;
+        #(40.0);
+        presetn = 1;
+      end
+    join
+    if (!aborted)
+      fail($sformatf("bench: the start write completed before presetn (error %0d)", error));
+
+    // the core may or may not have taken the start; TAG must agree with what it did
+    apb.rd(A_STATUS, q);
+    taken = q[S_RUNNING];
+    what = "taken by the core";
+    if (!taken) begin
+      what = "not taken";
+      tag_model = tag_before;
+      sb.end_run();
+    end
+    note($sformatf("start cut by presetn after pclk edge %0d past its setup edge: %s", after_edge, what));
+    apb.rd_check(A_TAG, 32'(tag_model), {"TAG after a start cut by presetn and ", what});
+    if (taken) begin
+      wait_done(3000);
+      apb.check_test_counters();
+      if (!sb.ended_loss)
+        fail("the cut run did not end with a loss");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- STATUS while flits return
+  // Every flit comes back 400 cycles after it left, so R advances every four cycles while STATUS is read back to
+  // back. RETIRE and OUTSTANDING must come from one cycle, so RETIRE + OUTSTANDING names the last flit sent.
+  task automatic test_status_pair();
+    logic [31:0] q;
+    int meeting;
+    fresh_start(1);
+    standard_config(16);
+    enter_test();
+    meeting = 0;
+    for (int run = 0; run < 8; run++) begin
+      far.flush();
+      far.clear_faults();
+      far.latency = 400 + run;
+      far.replay_latency = far.latency;
+      start_run(40);
+      forever begin
+        longint sent_before;
+        sent_before = sb.sent;
+        apb.rd(A_STATUS, q);
+        if (q[S_DONE] && !q[S_RUNNING])
+          break;
+        if (sent_before != 40 || sb.sent != 40)
+          continue;
+        if (8'(q[23:16] + q[31:24]) != 8'd39)
+          fail($sformatf("STATUS reads RETIRE %0d and OUTSTANDING %0d while the last flit sent is 39", q[23:16],
+                         q[31:24]));
+        if (q[23:16] != 8'd255 && q[23:16] != 8'd39)
+          meeting++;
+      end
+      wait_done(2000);
+      apb.check_test_counters();
+    end
+    note($sformatf("%0d STATUS reads while flits were retiring", meeting));
+    if (meeting < 12)
+      fail($sformatf("bench: only %0d STATUS reads while flits were retiring", meeting));
     leave_test();
   endtask
