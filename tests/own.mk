@@ -61,7 +61,7 @@ test-clk-switch-bad: $(KIT_SL)
 # Four-state reset check of the whole block, in both rate modes
 XPROP_BUILD = $(OWN_BUILD)/xprop
 XPROP_FILES = $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"
-XPROP_BAD_CASES = tests/cases/xprop_run_state_no_reset.sed
+XPROP_BAD_CASES = tests/cases/xprop_run_state_no_reset.sed tests/cases/xprop_port_reset_early.sed
 
 test-xprop: test-xprop-real test-xprop-bad
 

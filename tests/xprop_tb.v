@@ -43,6 +43,23 @@ module xprop_tb;
         end
     endtask
 
+`ifndef XPROP_NETLIST
+    // Port reset release
+    // The port reset flops' set pins have no recovery or removal check, because link_rst releases them only while
+    // their D, core_rst, is high. Every fall of link_rst from 1 must meet core_rst at 1.
+    integer link_rst_falls = 0;
+    reg link_rst_was = 1'bx;
+
+    always @(dut.link_rst) begin
+        if (link_rst_was === 1'b1 && dut.link_rst === 1'b0) begin
+            link_rst_falls = link_rst_falls + 1;
+            if (dut.core_rst !== 1'b1)
+                fail("link_rst fell while core_rst is not 1", dut.core_rst);
+        end
+        link_rst_was = dut.link_rst;
+    end
+`endif
+
     // Control outputs
     // Data outputs (ll_rx_data, phy_tx_data, evt_seq, evt_mask, apb_prdata) may be unknown while their valid or
     // pready is low, so they are checked only while it is high.
@@ -261,6 +278,10 @@ module xprop_tb;
         end
 `ifdef XPROP_NETLIST
         $display("scan_out      %8s  (not checked while not shifting)", bit_text(scan_out, 8));
+`else
+        $display("link_rst fell %0d times, each with core_rst high", link_rst_falls);
+        if (link_rst_falls == 0)
+            fail("link_rst never fell", 0);
 `endif
         $display("");
         if (errors == 0)
