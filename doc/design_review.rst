@@ -4,7 +4,8 @@ Design review
 The plan of Variolite-CTE was reviewed against the requirements before design work, by working concrete cases
 through it. A second review of the plan later added DR-14 to DR-17, and the first global route added DR-18. Each of
 these findings held for the plan as first written, and the block is built with the fix. DR-19 is a case whose
-expected result the review got wrong. The block's rule already handles it, so it needs a test and no fix. The last
+expected result the review got wrong. The block's rule already handles it, so it needs a test and no fix. DR-20 to
+DR-25 are faults found on the RTL of release 1.0 with legal inputs, each mended at its cause. The last
 column names the testbench run (``+test=NAME`` of the top-level testbench), the project's own test, or the flow run
 that covers it.
 
@@ -124,8 +125,8 @@ that covers it.
      - high
      - Asynchronous reset assertion reaches the neighbours' synchronous logic and the switch's enable sampling
        edge.
-     - The output valids and ready are cleared by a synchronized reset, and the switch's request is removed at its
-       synchronizer input.
+     - The output valids and ready are cleared by a port reset that rises on an edge of the running link clock and
+       is released on the core clock, and the switch's request is removed at its synchronizer input.
      - bench ``resets`` (outputs change on clock edges only)
    * - DR-19
      - medium
@@ -137,3 +138,45 @@ that covers it.
      - bench ``replay``: flit 10 returns as 11 while 11 is outstanding, and gives one CRC-error record with sequence
        11 and a zero mask, no ``SLOT_ERR`` or ``RX_MISCOMPARE`` count and one replay request naming 10; own check
        ``make test-bench-cases`` (the same run fails on a checker that compares the flit)
+   * - DR-20
+     - high
+     - TIMER 150, RETRY 0, one flit returned so that its verdict lands a cycle after the expiry that ends the run:
+       the flit is retired (kind 0, ``RX_GOOD``) and then named in the loss record, counted in ``LOST``.
+     - The window result loaded in the cycle in which the run's last expiry is decided is dropped, so the flit is
+       out of the window. A replay request waiting for its slot is not sent in the cycle of a loss.
+     - bench ``race_expiry`` (in the ``replay`` run)
+   * - DR-21
+     - medium
+     - ``CTRL.CLEAR``, or a start, in the cycle after a counter's prescaler wrapped: the carry chosen in that cycle
+       writes 1 into the cleared upper bits, and the counter reads 16 too high.
+     - No carry is chosen in the cycle of a clear or start.
+     - bench ``race_clear`` (in the ``apb`` run)
+   * - DR-22
+     - high
+     - ``rst_n`` alone in test mode lets ``ll_tx_ready`` rise for a cycle and take a beat that is lost. At power-up
+       from a random state the port valids and ready can stay high through the whole reset, since the switch may
+       give no core clock.
+     - ``ll_tx_ready`` is held low while the core reset is high. The switch's ``link_rst`` sets the port reset at a
+       link clock edge, and the four port registers clear asynchronously from it.
+     - bench ``reset_ready`` (in the ``resets`` run) and ``powerup_ports`` (in the ``powerup`` run); switch test
+       (``link_rst`` timing)
+   * - DR-23
+     - high
+     - ``presetn`` cuts a start after its request reached the core: the run starts with tag ``TAG`` + 1 while
+       ``TAG`` stays, and the next run takes the same tag, so flits of the lost run are retired as its own.
+     - ``TAG`` advances on every acknowledged start, whatever ``presetn`` did to the access.
+     - bench ``tag_cut`` (in the ``reset_apb`` run)
+   * - DR-24
+     - low
+     - A ``STATUS`` read in the cycle after R advances gives ``RETIRE`` after the advance and ``OUTSTANDING`` before
+       it, so the two name a flit never sent.
+     - ``OUTSTANDING`` is computed from the same cycle's R and sequence number.
+     - bench ``status_pair`` (in the ``replay`` run)
+   * - DR-25
+     - high
+     - ``phy_rate_sel`` 1, 0 and 1 again 7 to 12 ns later: a request already inside the other half's synchronizer
+       is not seen, both enables are high for 1 to 2.7 ns and core clock phases are cut.
+     - Each half has a busy flop over its whole request path, and its enable loads 1 only while the other half is
+       seen idle.
+     - switch test (``make test-clk-switch``): the excursion swept over 4 to 16 ns at eight phases, from either
+       clock, with two bad cases

@@ -11,19 +11,21 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-Release 1.0 (`doc/release.rst`). The block is signed off: `signoff run` on backend-8 reads SIGNOFF PASS, 28 checks
-passing and none failing (`runs/signoff_backend_8.txt`). Backend-8 is the flow of commit f2469e8 at the Makefile's 8
-threads in a clean checkout: its stages up to the global route are backend-7's (the flow of commit 7373bdb from an
-empty `build/`), kept because their inputs did not change, and the detailed route and every later stage ran again;
-its `make signoff` ran the checks of commit d0a3838 and rebuilt no stage (`runs/backend_twelfth.rst`). Every stage
-report matches backend-7's, and the timing models are byte for byte backend-7's. The routing check, which stopped
-on backend-7 with DRT-1011, passes: the detailed route now deletes the clock gates' access points on the copies of
-their masters that it routes them on (commit f2469e8). One own check fails: the clock tree check finds one clock pin
-over the 60 ps limit at SS and FF (71.5 ps and 70.6 ps at `clkbuf_0_apb_clk_split_7/A`), listed in
-`signoff/pending` with its cause; every other own check passes, the saturation proof's bad case among them. The
-release run, `signoff run signoff/cte.toml --release` on backend-8 from this repository, reads SIGNOFF PASS with
-its release bars, 29 checks passing, the lock among them (`runs/signoff_release_1_0.txt`). The figures below are
-backend-8's unless another run is named.
+The block is not signed off. The RTL was repaired after release 1.0 (`doc/release.rst`) for six faults at the
+ports (commit f4285ee, with the switch's comment in 7006ae6), and the layout of that RTL, backend-9, has not been
+through the detailed route and sign-off yet. Each fault has a test that fails on release 1.0's RTL and passes on
+the repair (`doc/design_review.rst`, DR-20 to DR-25). Backend-9 is the flow of commit 4ac5ff2 from an empty
+`build/` at 8 threads; it has reached the global route with no overflow, setup +4.9 ps at SS and hold +10.8 ps at FF
+on the global route's estimate (`runs/backend_thirteenth.rst`). Its detailed route, ECO, GDS and `make signoff` are
+still to run.
+
+Release 1.0's own layout, backend-8 (the flow of commit f2469e8, checks of commit d0a3838,
+`runs/backend_twelfth.rst`), reads SIGNOFF PASS with 28 checks (`runs/signoff_backend_8.txt`) and SIGNOFF PASS
+on the release run with its release bars and the lock (`runs/signoff_release_1_0.txt`), but the project's clock
+tree check fails on it: one clock pin is over the 60 ps limit at SS and FF (71.5 ps and 70.6 ps at
+`clkbuf_0_apb_clk_split_7/A`), listed in `signoff/pending` with its cause. So release 1.0 is not signed off
+either. The layout figures below are backend-8's, on release 1.0's RTL, unless another run is named; the bench
+figures are from the repaired RTL at commit {HEAD}.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,14 +48,15 @@ backend-8's unless another run is named.
 | timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 34.2 ps in `shift` at FF | backend-8, `make views` |
 | DRC | none | none in the 125 of 621 windows that the deck ran on; the routing check finds no violation, open or short | backend-8, sign-off `drc`, `routing` |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make bench` |
 | static IR drop | at most 3% per rail | 1.61% VDD, 1.58% VSS at 136.2 mW (TT) | backend-8, sign-off `ir` |
 | rate switch: eight changes, whole pulses, no miscompare | pass | pass | `make test-rate-switch` |
 
 Closed: the specification, interface, integration notes and review table; the Murphi models, with the RTL's fixed
-verdict schedule; the full RTL with `NUM_GEN` set from the first synthesis, frozen at commit 31adf88; the testbench
-(12 runs, all passing, 100% of lines and branches, every input driven on the falling edge of the clock that samples
-it, the header-bit case of the review, and bad RTL cases that it must catch); a formal proof of the counters'
+verdict schedule; the full RTL with `NUM_GEN` set from the first synthesis, with the six port faults of release 1.0
+mended at commit f4285ee; the testbench (12 runs holding 18 tests, all passing, 100% of lines and branches, every
+input driven on the falling edge of the clock that samples it, the header-bit case of the review, a test for each
+port fault that fails on release 1.0, and bad RTL cases that it must catch); a formal proof of the counters'
 saturation flags, in CI, and a count to saturation at the logger's ports in `make signoff`; the constraints of the
 three modes, with the 60 ps clock-pin limit; the flow from synthesis to GDS on a fixed outline, with the trace pins
 on the west edge and their registers beside them, north pins over the macro channels, a buffer at every port, slew
@@ -62,10 +65,28 @@ legalisation, a clock switch beside its pins, sized clock drivers, the layer RC 
 scan chains ordered by clock net after the tree; the hand-off views with their checks; the own checks, all run by
 `make signoff`; the routing check's read-back of the clock gates, the saturation proof's bad case under `make
 signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note. On
-backend-8 sign-off passes all 28 checks that apply, and the own checks pass but one (below).
+backend-8 (release 1.0's RTL) sign-off passes all 28 checks that apply, and the own checks pass but one (below).
 
 Open:
 
+- Backend-9, the layout of the repaired RTL: the detailed route, the ECO, the GDS and `make signoff` (about four
+  hours on this machine). Until they pass, every layout figure above is release 1.0's.
+- The port registers' asynchronous clear is not timed from `rst_n`: OpenSTA does not follow a clear pin to the
+  output, so the time from `link_rst` to the four ports (within three cycles of the slower link clock) rests on the
+  switch test and the bench, not on the timing models. The port reset flops' set pins have no recovery or removal
+  check, by an exception that the bench backs with an assertion.
+- The port reset flops' exception rests on an assertion that `core_rst` is high whenever `link_rst` falls. The
+  top-level bench may not reach inside the block, so the assertion is in the four-state reset test on the RTL
+  (`make test-xprop`, with a bad case), which sees one such fall per rate mode, at power-up. The clock constraints'
+  reason still says that the bench asserts it; that line is part of the inputs of backend-9's layout and is left
+  until the next change to the constraints.
+- Mutants: besides the logger's saturation flag, the mutant that holds `lo_enable_n` at 0 in the switch's
+  `u_hi_reset_alone` survives. We found no legal input that tells it apart: while `lclk_hi` runs, the core clock's
+  own two-flop path sets `port_rst` two core cycles after `rst_n` falls, before that term would.
+- The rate-switch test runs the whole block in Verilator, where the switch's flop chains shift through in one edge,
+  so it does not show the switch's timing; the switch's own test in Icarus does. After a short excursion of
+  `phy_rate_sel` the core clock can restart, give a few whole pulses and stop again for up to about 12 ns before it
+  runs steadily, which the interface's rate-change rule does not forbid.
 - Clock-pin slew at SS and FF (the clock tree check; sign-off reads it at TT, where it passes): on backend-8 one pin
   over 60 ps, 71.5 ps at SS and 70.6 ps at FF at `clkbuf_0_apb_clk_split_7/A` (backend-5f: 20 and 14 pins, worst
   125.6 ps). Three attempts are recorded: smaller leaves and sizing (backend-5a), sizing on the global route
@@ -90,8 +111,8 @@ Open:
   falling-edge arc of 451.4 ps, where the clock tree check reads 324.0 ps to the latest register; the difference
   was not read. `apb_penable` and `apb_paddr[1:0]` have no timed path in any mode, since the APB logic does not
   read them.
-- The global and detailed route took 2.2 and 1.4 to 1.7 times as long on this machine (backend-7 and backend-8) as
-  backend-6's with the same figures; the cause was not read.
+- The global route took 2,446 s on backend-6, 5,294 s on backend-7 and 3,503 s on backend-9, which ran on three
+  machines of the same kind; the cause of the spread was not read.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
   staging word's wiring into both table channels, the SI hold exception that rests on the equivalence proof, the
   Verilator-only bench, and the saturation-flag mutant that sign-off's mutants check still lists.
