@@ -190,13 +190,15 @@ VDD (an estimate), so a coarser pattern needs the analysis again.
 Scan
 ----
 
-The block has eight chains through 11,615 scan flops, 1,452 in each chain but chain 4, which has 1,451. Chains 2,
-3 and 4 each pass once from the core's registers to the APB side's and have one lockup latch there, open while the
-launching clock is low. Chain 4 has an odd number of inverting flops, so its ``scan_out`` gives the inverse of the
-bit shifted in, and the others give it true. The 32 flops of the clock switch and the core reset synchronizer are on
-no chain. The chains were stitched by place and then ordered again by clock net after the clock tree, each run
-between lockup latches, with their lengths, lockups and ports as stitched. The order of every chain, ``scan_in`` to
-``scan_out``, is in the flow folder's ``reports/scan_chains_reordered.txt``.
+On backend-9, the layout of the current RTL, the block has eight chains of 1,451 scan flops each (11,608). Chains
+2 and 3 each pass once from the core's registers to the APB side's and have one lockup latch there, open while the
+launching clock is low. Every chain has an odd number of inverting flops, so each ``scan_out`` gives the inverse of
+the bit shifted in. 46 flops are on no chain: the 22 of the clock switch, which builds the clock that shifts the
+chains, and 24 with an asynchronous clear or set, which no ASAP7 scan flop has (the 16 of the core reset
+synchronizer, the two port reset flops and the six port registers). The chains were stitched by place and then
+ordered again by clock net after the clock tree, each run between lockup latches, with their lengths, lockups and
+ports as stitched. The order of every chain, ``scan_in`` to ``scan_out``, is in the flow folder's
+``reports/scan_chains_reordered.txt``.
 
 ``test_mode`` is high for the whole test, which gives ``scan_clk`` to every chain and holds the link clocks out of the
 core. ``scan_en`` high shifts on the rising edge of ``scan_clk``, and low captures. ``scan_in[k]`` enters chain *k*

@@ -57,8 +57,8 @@ The recovery checks of the new asynchronous clears are timed: the port registers
 the core clock, have 684 ps of slack or more at the global route. The port reset flops' set pins have no recovery or
 removal check, by a false path whose reason is in the clock constraints.
 
-Not done in this session: the detailed route was started after the global route and had not ended when the session's
-work was landed, so the detailed route, the ECO, the GDS and sign-off of backend-9 are still to be run. The
+Not done: the detailed route was started after the global route and had not ended when this record was written,
+so the detailed route, the ECO, the GDS and sign-off of backend-9 are still to be run. The
 gate-level reset sweep, the four-state simulation and the scan flush passed on backend-9's placed database
 (``make test-reset-sweep test-gate-xprop test-scan-flush GATE_ODB=build/flow/8_place.odb``); on the final layout
 they run as part of ``make signoff``.

@@ -25,7 +25,7 @@ on the release run with its release bars and the lock (`runs/signoff_release_1_0
 tree check fails on it: one clock pin is over the 60 ps limit at SS and FF (71.5 ps and 70.6 ps at
 `clkbuf_0_apb_clk_split_7/A`), listed in `signoff/pending` with its cause. So release 1.0 is not signed off
 either. The layout figures below are backend-8's, on release 1.0's RTL, unless another run is named; the bench
-figures are from the repaired RTL at commit {HEAD}.
+figures are from the repaired RTL and the bench of commit 53d3a2e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
