@@ -47,7 +47,9 @@ set_false_path -hold -from [get_pins u_clk_switch/u_hi_busy/CLK] -to [get_pins u
 
 # port reset
 # The switch's link_rst sets the two port reset flops at once and releases them while their D, core_rst, is high:
-# the core reset chain holds it for 16 core cycles after the clock restarts, and the bench asserts it at every
-# release. A release near a core clock edge therefore leaves them at 1, so we drop recovery and removal on the set
-# pins. link_rst may come from either link clock.
-set_false_path -to [get_pins port_rst_stage*/SETN]
+# the core reset chain holds it for 16 core cycles after the clock restarts, and the four-state reset test asserts
+# it at every fall of link_rst. A release near a core clock edge therefore leaves them at 1. link_rst may come from
+# either link clock, so the wire to the set pins is bounded like the busy crossing, to one lclk_hi period, and
+# removal is dropped.
+set_max_delay $switch_crossing -ignore_clock_latency -to [get_pins port_rst_stage*/SETN]
+set_false_path -hold -to [get_pins port_rst_stage*/SETN]
