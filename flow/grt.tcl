@@ -51,8 +51,13 @@ if {[catch {
   # default reach of 27 um (DPL-0036), so the reach is raised to 100 um.
   # The global route's estimate reads less slew than the extraction: backend-5a's
   # route met the 320 ps limit on it, and sign-off read 376 pins over at SS on
-  # the extraction, up to 415 ps. Design repair here keeps a margin of 25%.
-  set slew_margin 25
+  # the extraction, up to 415 ps. On backend-9, at the pins that this estimate
+  # put above 200 ps, the extraction read a median of 1.07 times the estimate,
+  # 1.33 at the 99th percentile and up to 1.44 (238 ps here, 340 ps extracted,
+  # on a BUFx6f net of 31 loads in u_regs), and three pins ended over 320 ps.
+  # 320 ps / 1.44 is 222 ps, so design repair here keeps a margin of 31%, and
+  # the later route stages (port hold, shift hold) keep the same.
+  set slew_margin 31
   # Hold at FF read 5.1 ps worse on the extraction than on this estimate on
   # backend-5a (-6.1 here, -11.2 at sign-off), and 12.4 ps worse here than on the
   # tree stage's placement estimate, so hold is repaired here to a 15 ps margin.

@@ -35,9 +35,10 @@ while {$passes < 2 && $overflow == 0
     && ([sta::worst_slack -corner fast -min] < ($passes == 0 ? $hold_margin : 0.0)
         || [lindex [electrical_misses 0] 0] > 0)} {
   incr passes
+  # with the global route stage's slew margin and its reason (flow/grt.tcl)
   set overflow [repair_on_route {
     repair_timing -hold -hold_margin $hold_margin
-    repair_electrical 0 -slew_margin 25
+    repair_electrical 0 -slew_margin 31
   } $report_dir/grt_port_hold_congestion.rpt]
   puts [format "pass %d: hold WNS at fast %.1f ps with the inputs early" $passes [sta::worst_slack -corner fast -min]]
 }

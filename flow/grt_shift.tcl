@@ -29,9 +29,10 @@ set pre_setup [sta::worst_slack -corner slow -max]
 set overflow 0
 if {$pre_hold < $hold_margin} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  # with the global route stage's slew margin and its reason (flow/grt.tcl)
   set overflow [repair_on_route {
     repair_timing -hold -hold_margin $hold_margin
-    repair_electrical 1 -slew_margin 25
+    repair_electrical 1 -slew_margin 31
   } $report_dir/grt_shift_congestion.rpt]
 }
 
