@@ -291,9 +291,10 @@ Crossings
 Crossings between ``pclk`` and the core use four-phase request and acknowledge handshakes through ``cte_sync``. Their
 data registers have no reset, so a reset on the sending side drops only the request. ``phy_rate_sel`` has a
 synchronizer in each link clock, inside the switch. The core reset status is synchronized into ``pclk``. Every
-crossing but one is bounded in the constraints by a maximum delay without clock latency and has no hold check. The
-exception is ``link_rst``, which sets the two port reset flops asynchronously. They are released while their input,
-the core reset, is high, so their set pins have no recovery or removal check.
+crossing is bounded in the constraints by a maximum delay without clock latency and has no hold check. One of them
+is ``link_rst``, which sets the two port reset flops asynchronously from either link clock: the wire to their set
+pins is bounded to one ``lclk_hi`` period and has no removal check, since they are released while their input, the
+core reset, is high.
 
 On the core side, the register block takes a decode cycle after it captures a request. In it, the word to be read is
 registered, with the staging-word select as a one-hot register, so that no address bit drives the 512-bit staging

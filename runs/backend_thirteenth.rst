@@ -57,8 +57,31 @@ The recovery checks of the new asynchronous clears are timed: the port registers
 the core clock, have 684 ps of slack or more at the global route. The port reset flops' set pins have no recovery or
 removal check, by a false path whose reason is in the clock constraints.
 
-Not done: the detailed route was started after the global route and had not ended when this record was written,
-so the detailed route, the ECO, the GDS and sign-off of backend-9 are still to be run. The
-gate-level reset sweep, the four-state simulation and the scan flush passed on backend-9's placed database
-(``make test-reset-sweep test-gate-xprop test-scan-flush GATE_ODB=build/flow/8_place.odb``); on the final layout
-they run as part of ``make signoff``.
+Detailed route and sign-off
+---------------------------
+
+The detailed route ended with no violation after 34 rounds (1,035 after the fourth, 2 from the 17th to the 24th)
+in 8,424 s at a peak of 39.6 GB, with setup +27.6 ps at SS and hold +7.2 ps at FF on its extraction. The ECO made
+3 Vt swaps (1 for slew) and left setup and hold as they were; its slew count fell from 3 to 2. ``make signoff``
+then read (``runs/signoff_backend_9.txt``):
+
+* SIGNOFF FAIL, with 26 checks passed and three failed. ``electrical``: two pins over the 320 ps data slew limit at
+  SS, 327.8 ps at ``u_regs/_9540_/A2`` and ``u_regs/_9376_/C``, loads of a BUFx6f that the ECO had already swapped to
+  SLVT. ``constrained``: no bound on the crossing from ``link_rst`` to the port reset flops' set pins, which the
+  false path took out of every mode. ``record``: the exception count and setup slack differ from backend-8's figures.
+* Setup +27.6 ps at SS (``ll_tx_valid`` to ``u_tx_build/tx_in_flit``), hold +3.4 ps; the recovery check of the port
+  registers' clears +701.7 ps at SS.
+* Own checks: the scan flush, the four-state reset test, the reset sweep and the views passed. The clock tree check
+  failed on one pin, 60.004 ps at ``clkbuf_leaf_76_core_clk/A`` at SS in each mode (limit 60 ps), the input of a
+  leaf buffer on a BUFx16f net of five loads in a 65 x 31 um box. The gate cases failed on
+  ``gate_xprop_ready_hold``: with the port registers cleared asynchronously, the case's register kept a known 0 and
+  the check passed it. The switch's gating report did not run, since it waits for a sign-off run that passes.
+
+What followed (backend-10, ``runs/backend_fourteenth.rst``): the set pins are bounded like the busy crossing
+(commit 263c523), the gate case also cuts the register's clear (3bbadf6), and the route stages keep a slew margin
+of 31% (713aef6). Over the pins that the global route's estimate put above 200 ps, backend-9's extraction read 1.07
+times the estimate at the median, 1.33 at the 99th percentile and 1.44 at most (225.3 ps against 323.4 ps at
+``u_regs/place19861/A``, and 238.1 against 337.3 ps at ``u_regs/_9540_/A2`` before the ECO's swap, both loads of
+that BUFx6f net); 320 / 1.44 is 222 ps. The comment in the global route stage gives that net's figures as 238 and
+340 ps; it stays until the stage's next change, since an edit reruns the route. At the clock pin the estimate read more than the
+extraction (70.2 ps against 60.0 ps), so the clock drivers' sizing on the route was left as it is.

@@ -12,12 +12,15 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 ## Status
 
 The block is not signed off. The RTL was repaired after release 1.0 (`doc/release.rst`) for six faults at the
-ports (commit f4285ee, with the switch's comment in 7006ae6), and the layout of that RTL, backend-9, has not been
-through the detailed route and sign-off yet. Each fault has a test that fails on release 1.0's RTL and passes on
-the repair (`doc/design_review.rst`, DR-20 to DR-25). Backend-9 is the flow of commit 4ac5ff2 from an empty
-`build/` at 8 threads; it has reached the global route with no overflow, setup +4.9 ps at SS and hold +10.8 ps at FF
-on the global route's estimate (`runs/backend_thirteenth.rst`). Its detailed route, ECO, GDS and `make signoff` are
-still to run.
+ports (commit f4285ee, with the switch's comment in 7006ae6). Each fault has a test that fails on release 1.0's RTL
+and passes on the repair (`doc/design_review.rst`, DR-20 to DR-25). The layout of that RTL, backend-9 (the flow of
+commit 4ac5ff2 from an empty `build/` at 8 threads), went to GDS with no routing violation, setup +27.6 ps at SS and
+hold +3.4 ps on sign-off's reading, and reads SIGNOFF FAIL (`runs/signoff_backend_9.txt`,
+`runs/backend_thirteenth.rst`): two data pins at 327.8 ps against the 320 ps slew limit at SS, no bound on the
+crossing into the port reset flops' set pins, and the record's figures; the clock tree check fails on one pin at
+60.004 ps. The constraints now bound that crossing (commit 263c523), and the route stages keep a larger slew
+margin (713aef6). Backend-10, the flow of commit 713aef6, is the next layout; it is not finished, so no layout
+figure here is from it.
 
 Release 1.0's own layout, backend-8 (the flow of commit f2469e8, checks of commit d0a3838,
 `runs/backend_twelfth.rst`), reads SIGNOFF PASS with 28 checks (`runs/signoff_backend_8.txt`) and SIGNOFF PASS
@@ -69,17 +72,19 @@ backend-8 (release 1.0's RTL) sign-off passes all 28 checks that apply, and the 
 
 Open:
 
-- Backend-9, the layout of the repaired RTL: the detailed route, the ECO, the GDS and `make signoff` (about four
-  hours on this machine). Until they pass, every layout figure above is release 1.0's.
+- Sign-off of the repaired RTL: backend-9 reads SIGNOFF FAIL (above), and backend-10, its successor with the
+  bounded crossing and the larger slew margin, is not finished. Until one passes, every layout figure below is
+  release 1.0's.
 - The port registers' asynchronous clear is not timed from `rst_n`: OpenSTA does not follow a clear pin to the
   output, so the time from `link_rst` to the four ports (within three cycles of the slower link clock) rests on the
-  switch test and the bench, not on the timing models. The port reset flops' set pins have no recovery or removal
-  check, by an exception that the bench backs with an assertion.
-- The port reset flops' exception rests on an assertion that `core_rst` is high whenever `link_rst` falls. The
-  top-level bench may not reach inside the block, so the assertion is in the four-state reset test on the RTL
-  (`make test-xprop`, with a bad case), which sees one such fall per rate mode, at power-up. The clock constraints'
-  reason still says that the bench asserts it; that line is part of the inputs of backend-9's layout and is left
-  until the next change to the constraints.
+  switch test and the bench, not on the timing models. The wire from `link_rst` to the port reset flops' set pins is
+  bounded to one `lclk_hi` period, and their removal check is dropped, by an exception that rests on an assertion
+  that `core_rst` is high whenever `link_rst` falls. The top-level bench may not reach inside the block, so the
+  assertion is in the four-state reset test on the RTL (`make test-xprop`, with a bad case), which sees one such
+  fall per rate mode, at power-up.
+- The global route stage's comment on its slew margin gives the figures of the net that set it as 238 and 340 ps;
+  the extraction read 337.3 ps at that pin (`runs/backend_thirteenth.rst`). The comment stays until the stage's next
+  change, since an edit starts the route again.
 - Mutants: besides the logger's saturation flag, the mutant that holds `lo_enable_n` at 0 in the switch's
   `u_hi_reset_alone` survives. We found no legal input that tells it apart: while `lclk_hi` runs, the core clock's
   own two-flop path sets `port_rst` two core cycles after `rst_n` falls, before that term would.
@@ -98,6 +103,9 @@ Open:
   global route at 4 threads, not committed) took that net off the list (worst APB net 47.1 ps on the tree's
   estimate), but its global route read the core tree's root net at 106.9 ps and a core branch at 83.5 ps on its
   estimate (backend-8: 71.2 and 60.6 ps), and no route was run to read the extraction. Listed in `signoff/pending`.
+  On backend-9 the APB pin was under the limit and one core pin was over it at SS, 60.004 ps at
+  `clkbuf_leaf_76_core_clk/A`, a leaf buffer on a BUFx16f net of five loads in a 65 x 31 um box, which the global
+  route's estimate read at 70.2 ps.
 - ECO with insertion: a detailed route of the changed nets needs as much memory as the first route, because the
   router keeps a quarter of the die's windows at once. A trial stage with 28-cell windows stayed under 17.3 GB but
   left 5,773 violations, and its repair rounds passed 28 GB (`runs/eco_memory.rst`). The flow's ECO swaps Vt only;
