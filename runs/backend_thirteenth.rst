@@ -83,5 +83,5 @@ of 31% (713aef6). Over the pins that the global route's estimate put above 200 p
 times the estimate at the median, 1.33 at the 99th percentile and 1.44 at most (225.3 ps against 323.4 ps at
 ``u_regs/place19861/A``, and 238.1 against 337.3 ps at ``u_regs/_9540_/A2`` before the ECO's swap, both loads of
 that BUFx6f net); 320 / 1.44 is 222 ps. The comment in the global route stage gives that net's figures as 238 and
-340 ps; it stays until the stage's next change, since an edit reruns the route. At the clock pin the estimate read more than the
-extraction (70.2 ps against 60.0 ps), so the clock drivers' sizing on the route was left as it is.
+340 ps; it stays until the stage's next change, since an edit reruns the route. At the clock pin the estimate read
+more than the extraction (70.2 ps against 60.0 ps), so the clock drivers' sizing on the route was left as it is.
