@@ -35,7 +35,7 @@ backend-8     GDS                +60.0 (ECO)  0.0 (ECO)    +8.1 (ECO)  0        
 backend-9a    global route       +37.7 (GR)   0.0 (GR)     +6.6 (GR)   0          \-   225.0 x 270.0 um
 backend-9 (1) clock tree         +38.6 (tree) 0.0 (tree)   +3.4 (tree) \-         \-   225.0 x 270.0 um, 78,396 cells
 backend-9     GDS                +27.6 (ECO)  0.0 (ECO)    +7.2 (ECO)  0          0    225.0 x 270.0 um, 73,952 cells
-backend-10    in detailed route  +9.9 (GR)    0.0 (GR)     +12.4 (GR)  0          \-   225.0 x 270.0 um
+backend-10    GDS                +7.7 (ECO)   0.0 (ECO)    +4.5 (ECO)  0          0    225.0 x 270.0 um, 74,596 cells
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -110,4 +110,6 @@ Records:
   went to GDS and sign-off: SIGNOFF FAIL on two data pins at 327.8 ps, the unbounded crossing into the port reset
   flops' set pins and the record, and the clock tree check on one pin at 60.004 ps.
 * Layout of the repaired RTL, second run (backend-10): the crossing into the port reset flops' set pins bounded,
-  and a slew margin of 31% on the global route from backend-9's estimate against its extraction.
+  and a slew margin of 31% on the global route from backend-9's estimate against its extraction; sign-off passes
+  its checks and the clock tree check fails on seven clock pins, behind a leaf net that the detailed route
+  lengthened.

@@ -35,5 +35,35 @@ port hold stage instead of 14 and took setup from -12.0 to +23.3 ps, at 4,600 s 
 Run times: global placement 505 s, detailed placement 525 s, tree 420 s, shift hold 234 s, port hold 165 s, shift
 hold on the routes 133 s.
 
-Not done when this record was written: the detailed route was running, so its figures, the ECO, the GDS and
-sign-off of backend-10 are still to be recorded.
+Detailed route and sign-off
+---------------------------
+
+The detailed route ended with no violation after 17 rounds, in 8,144 s at a peak of 40.1 GB. Its extraction read
+setup -7.5 ps at SS (seven SRAM address pins in the logger) and hold +4.5 ps at FF. The ECO swapped seven AO21 cells
+to SLVT and took setup to +7.7 ps, with no slew miss before or after it. ``make signoff`` then read:
+
+* Sign-off: 28 checks passed and ``record`` failed, because ``runs/signoff.csv`` still held backend-8's figures
+  (exceptions 26, setup +59.2 ps). With the record set to backend-10's figures, the sign-off run was repeated on the
+  same database: SIGNOFF PASS with 29 checks (``runs/signoff_backend_10.txt``). Setup is +7.7 ps at SS in
+  ``rate64`` and hold +4.5 ps at FF in every mode. The static drop is 1.63% on VDD at 136.8 mW, and sign-off's
+  clock-pin slew, read at TT, is 36.8 ps at worst.
+* Own checks: the scan flush, the gate-level four-state reset test, the reset sweep, the gate cases, the
+  rate-switch test, the RTL four-state test, the saturation proof and the count to saturation, the clock tree
+  check's bad cases, the placement check on the final layout (25.1% SLVT of 74,596 cells) and the views with their
+  bad cases (worst model error 22.1 ps at SS and 23.0 ps at FF, within tolerance) passed.
+* The clock tree check failed: 7 pins over the 60 ps limit at SS and 5 at FF in each mode, worst 133.3 ps at SS and
+  141.0 ps at FF at ``u_regs/g_stage[4].u_stage_gate/u_icg_3/CLK``. Skew is 71.0 ps and insertion 343.9 ps from
+  ``lclk_hi`` at SS (limits 80 and 350).
+* The ECO bad cases failed on one case: the setup repair, which ran here and not on backend-9, marks the hold cells
+  dont_touch, so the case's swap stopped on ODB-0368 before the guard. The cases were mended (commit 09ea780) and
+  both stop with their messages on this routed database.
+* The switch's gating report, run on the passing sign-off run's reports, meets setup and hold on both halves, at
+  worst +30.4 ps of hold at FF (``runs/switch_gating_backend_10.txt``).
+
+The clock pins over the limit are not a new tree. The worst is on ``clknet_leaf_20_core_clk``, a BUFx24 leaf net of
+eight loads in a 19.7 x 9.2 um box, with the same cells and pins as on backend-9. The extraction gives it 18.9 fF of
+wire against 7.1 fF on backend-9, so the detailed route took a much longer path for it (41.1 ps there, 133.3 ps
+here). The root net (``clkbuf_0_core_clk/A``, 63.7 ps against 58.7 ps) and the upper register table's feed
+(62.8 ps against 57.8 ps) read about 5 ps more on almost the same wire. The flow's own timing counted no clock-path
+slew miss after the ECO, which reads the same extraction; that difference was not read. Why the router lengthened
+the leaf net was not read either.

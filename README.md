@@ -11,48 +11,45 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-The block is not signed off. The RTL was repaired after release 1.0 (`doc/release.rst`) for six faults at the
-ports (commit f4285ee, with the switch's comment in 7006ae6). Each fault has a test that fails on release 1.0's RTL
-and passes on the repair (`doc/design_review.rst`, DR-20 to DR-25). The layout of that RTL, backend-9 (the flow of
-commit 4ac5ff2 from an empty `build/` at 8 threads), went to GDS with no routing violation, setup +27.6 ps at SS and
-hold +3.4 ps on sign-off's reading, and reads SIGNOFF FAIL (`runs/signoff_backend_9.txt`,
-`runs/backend_thirteenth.rst`): two data pins at 327.8 ps against the 320 ps slew limit at SS, no bound on the
-crossing into the port reset flops' set pins, and the record's figures; the clock tree check fails on one pin at
-60.004 ps. The constraints now bound that crossing (commit 263c523), and the route stages keep a larger slew
-margin (713aef6). Backend-10, the flow of commit 713aef6, is the next layout; it is not finished, so no layout
-figure here is from it.
+The block is not signed off. The RTL was repaired after release 1.0 (`doc/release.rst`) for six faults at the ports
+(commit f4285ee, with the switch's comment in 7006ae6). Each fault has a test that fails on release 1.0's RTL and
+passes on the repair (`doc/design_review.rst`, DR-20 to DR-25). The layout of that RTL is backend-10, the flow of
+commit 713aef6 at 8 threads, judged by `make signoff` at commit 98aee60, with the ECO's bad cases again at 09ea780 and
+the sign-off run again with its record set (`runs/backend_fourteenth.rst`). Its sign-off run reads SIGNOFF PASS with
+29 checks (`runs/signoff_backend_10.txt`), but the project's clock tree check fails on it: 7 clock pins are over the
+60 ps limit at SS and 5 at FF, worst 133.3 ps at a clock gate's pin behind a leaf net that the detailed route
+lengthened. That item is listed in `signoff/pending`, and until it passes the block is not signed off. Backend-9, the
+first layout of the repaired RTL, failed sign-off on two data pins over the slew limit and on an unbounded reset
+crossing (`runs/backend_thirteenth.rst`), which the constraints and the route stages' slew margin of backend-10 mend.
 
-Release 1.0's own layout, backend-8 (the flow of commit f2469e8, checks of commit d0a3838,
-`runs/backend_twelfth.rst`), reads SIGNOFF PASS with 28 checks (`runs/signoff_backend_8.txt`) and SIGNOFF PASS
-on the release run with its release bars and the lock (`runs/signoff_release_1_0.txt`), but the project's clock
-tree check fails on it: one clock pin is over the 60 ps limit at SS and FF (71.5 ps and 70.6 ps at
-`clkbuf_0_apb_clk_split_7/A`), listed in `signoff/pending` with its cause. So release 1.0 is not signed off
-either. The layout figures below are backend-8's, on release 1.0's RTL, unless another run is named; the bench
-figures are from the repaired RTL and the bench of commit 53d3a2e.
+Release 1.0's own layout, backend-8, reads SIGNOFF PASS (`runs/signoff_backend_8.txt`,
+`runs/signoff_release_1_0.txt`) on the RTL before the repair, and its clock tree check fails on one pin at 71.5 ps,
+so release 1.0 is not signed off either. The layout figures below are backend-10's unless another run is named; the
+bench figures are from the repaired RTL and the bench of commit 53d3a2e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | sustained rate (`FIGURE flits_per_kcycle`) | at least 250 | 250 | bench `workload` |
 | pass-through latency (`FIGURE passthrough_cycles`) | at most 3 | 3 | bench `workload` |
 | verdict latency (`FIGURE verdict_cycles`) | at most 6 | 5 | bench `workload` |
-| cells | about 50,000 | 61,704 after synthesis (`NUM_GEN` 2); 73,158 in the final layout without fill and taps | backend-8, sign-off `size`, placement check |
-| outline | 225.0 x 270.0 um, at most 61,000 um2 | 225.018 x 270.0 um (60,755 um2), 56.16% at the floorplan | backend-8, sign-off `goals`, placement check |
-| global route overflow | none | 0 | backend-8 (backend-7's global route) |
-| detailed route violations | none | 0 after 22 rounds | backend-8 |
-| setup, sign-off | not negative | +60.0 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | backend-8, sign-off `slack` |
-| hold, sign-off | not negative | +8.1 ps at FF in `rate64` and `rate32`; +1.3 ps at FF in `shift` (`scan_in[0]`) | backend-8, sign-off `slack` |
-| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 55.4 ps / 324.0 ps on the final extraction (`lclk_lo` 55.4 / 325.0) | backend-8, `make check-clock-tree` |
-| clock-pin slew | 60 ps | sign-off at TT passes; 1 pin over at SS and at FF, 71.5 ps at SS at `clkbuf_0_apb_clk_split_7/A` | backend-8, sign-off `clocks`, `make check-clock-tree` |
-| data slew | 320 ps | 0 pins over, worst 317.7 ps at SS | backend-8, sign-off `electrical` |
-| port buffers | every port | every port | backend-8, sign-off `electrical` |
-| keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | backend-8, placement check on the final layout |
-| SLVT share | at most 35% | 26.4% of cells without fill and taps | backend-8, placement check |
-| switch gating checks, setup / hold | not negative | `lclk_hi` half +366.3 / +68.0 ps at SS, +423.3 / +27.5 at FF; `lclk_lo` half +839.0 / +65.6 at SS, +894.3 / +26.7 at FF | backend-8, `make check-switch-gating` (`runs/switch_gating_backend_8.txt`) |
-| timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 34.2 ps in `shift` at FF | backend-8, `make views` |
-| DRC | none | none in the 125 of 621 windows that the deck ran on; the routing check finds no violation, open or short | backend-8, sign-off `drc`, `routing` |
+| cells | about 50,000 | 61,637 after synthesis (`NUM_GEN` 2); 74,596 in the final layout without fill and taps | sign-off `size`, placement check |
+| outline | 225.0 x 270.0 um, at most 61,000 um2 | 225.018 x 270.0 um (60,755 um2), 56.11% at the floorplan | sign-off `goals`, placement check |
+| global route overflow | none | 0 | backend-10 |
+| detailed route violations | none | 0 after 17 rounds | backend-10 |
+| setup, sign-off | not negative | +7.7 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | sign-off `slack` |
+| hold, sign-off | not negative | +4.5 ps at FF in every mode (a history SRAM's write data) | sign-off `slack` |
+| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 71.0 ps / 343.9 ps on the final extraction (`lclk_lo` 71.0 / 345.5) | `make check-clock-tree` |
+| clock-pin slew | 60 ps | sign-off at TT passes (36.8 ps); 7 pins over at SS and 5 at FF, 133.3 ps at SS at `u_regs/g_stage[4].u_stage_gate/u_icg_3/CLK` | sign-off `clocks`, `make check-clock-tree` |
+| data slew | 320 ps | 0 pins over, worst 316.3 ps at FF and 303.6 ps at SS | sign-off `electrical` |
+| port buffers | every port | every port | sign-off `electrical` |
+| keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | placement check on the final layout |
+| SLVT share | at most 35% | 25.1% of cells without fill and taps | placement check |
+| switch gating checks, setup / hold | not negative | `lclk_hi` half +357.3 / +73.6 ps at SS, +418.6 / +30.4 at FF; `lclk_lo` half +827.3 / +73.3 at SS, +888.2 / +30.6 at FF | `make check-switch-gating` (`runs/switch_gating_backend_10.txt`) |
+| timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 23.0 ps at FF | `make views` |
+| DRC | none | none in the 125 of 621 windows that the deck ran on; the routing check finds no violation, open or short | sign-off `drc`, `routing` |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make bench` |
-| static IR drop | at most 3% per rail | 1.61% VDD, 1.58% VSS at 136.2 mW (TT) | backend-8, sign-off `ir` |
+| static IR drop | at most 3% per rail | 1.63% VDD, 1.58% VSS at 136.8 mW (TT) | sign-off `ir` |
 | rate switch: eight changes, whole pulses, no miscompare | pass | pass | `make test-rate-switch` |
 
 Closed: the specification, interface, integration notes and review table; the Murphi models, with the RTL's fixed
@@ -68,13 +65,17 @@ legalisation, a clock switch beside its pins, sized clock drivers, the layer RC 
 scan chains ordered by clock net after the tree; the hand-off views with their checks; the own checks, all run by
 `make signoff`; the routing check's read-back of the clock gates, the saturation proof's bad case under `make
 signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note. On
-backend-8 (release 1.0's RTL) sign-off passes all 28 checks that apply, and the own checks pass but one (below).
+backend-10 sign-off passes all 28 checks that apply, and the own checks pass but the clock tree check (below).
 
 Open:
 
-- Sign-off of the repaired RTL: backend-9 reads SIGNOFF FAIL (above), and backend-10, its successor with the
-  bounded crossing and the larger slew margin, is not finished. Until one passes, every layout figure below is
-  release 1.0's.
+- Clock-pin slew on backend-10, the one own check that fails: 7 pins over 60 ps at SS and 5 at FF. The worst four
+  are the clock gates on `clknet_leaf_20_core_clk`, a BUFx24 leaf of eight loads in a 19.7 x 9.2 um box, whose
+  extracted wire is 18.9 fF against 7.1 fF on backend-9 with the same cells and pins, so the detailed route took a
+  longer path for it; why was not read. The root net's load and the upper register table's clock feed read 63.7
+  and 62.8 ps at SS (58.7 and 57.8 ps on backend-9). The flow's ECO reads no clock-path slew miss on the same
+  extraction; that difference was not read either. No repair was tried: the ECO swaps Vt only, and a new route of
+  the net needs a detailed route (see ECO with insertion below).
 - The port registers' asynchronous clear is not timed from `rst_n`: OpenSTA does not follow a clear pin to the
   output, so the time from `link_rst` to the four ports (within three cycles of the slower link clock) rests on the
   switch test and the bench, not on the timing models. The wire from `link_rst` to the port reset flops' set pins is
@@ -92,24 +93,23 @@ Open:
   so it does not show the switch's timing; the switch's own test in Icarus does. After a short excursion of
   `phy_rate_sel` the core clock can restart, give a few whole pulses and stop again for up to about 12 ns before it
   runs steadily, which the interface's rate-change rule does not forbid.
-- Clock-pin slew at SS and FF (the clock tree check; sign-off reads it at TT, where it passes): on backend-8 one pin
-  over 60 ps, 71.5 ps at SS and 70.6 ps at FF at `clkbuf_0_apb_clk_split_7/A` (backend-5f: 20 and 14 pins, worst
+- Clock-pin slew on earlier layouts (the clock tree check; sign-off reads it at TT, where it passes): on backend-8 one
+  pin over 60 ps, 71.5 ps at SS and 70.6 ps at FF at `clkbuf_0_apb_clk_split_7/A` (backend-5f: 20 and 14 pins, worst
   125.6 ps). Three attempts are recorded: smaller leaves and sizing (backend-5a), sizing on the global route
-  (backend-5b), and nets split by clones and repeaters after sizing (backend-5g, in backend-7's tree stage). The
-  cause is read: that pin is a clone of the APB tree's first buffer, which the tree stage's split hangs on the net
-  of a repeater 91 um away, while it limits the reach from the buffer it clones (45 um). The wire read 57.4 ps on
-  the tree stage's own estimate after its repairs, 64.0 ps on the global route's and 71.5 ps on the extraction.
-  A trial tree stage that counts the reach from the driver of the clone's input net instead (backend-9a, to the
-  global route at 4 threads, not committed) took that net off the list (worst APB net 47.1 ps on the tree's
-  estimate), but its global route read the core tree's root net at 106.9 ps and a core branch at 83.5 ps on its
-  estimate (backend-8: 71.2 and 60.6 ps), and no route was run to read the extraction. Listed in `signoff/pending`.
-  On backend-9 the APB pin was under the limit and one core pin was over it at SS, 60.004 ps at
-  `clkbuf_leaf_76_core_clk/A`, a leaf buffer on a BUFx16f net of five loads in a 65 x 31 um box, which the global
-  route's estimate read at 70.2 ps.
+  (backend-5b), and nets split by clones and repeaters after sizing (backend-5g, in backend-7's tree stage). The cause
+  is read: that pin is a clone of the APB tree's first buffer, which the tree stage's split hangs on the net of a
+  repeater 91 um away, while it limits the reach from the buffer it clones (45 um). The wire read 57.4 ps on the tree
+  stage's own estimate after its repairs, 64.0 ps on the global route's and 71.5 ps on the extraction. A trial tree
+  stage that counts the reach from the driver of the clone's input net instead (backend-9a, to the global route at 4
+  threads, not committed) took that net off the list (worst APB net 47.1 ps on the tree's estimate), but its global
+  route read the core tree's root net at 106.9 ps and a core branch at 83.5 ps on its estimate (backend-8: 71.2 and
+  60.6 ps), and no route was run to read the extraction. On backend-9 the APB pin was under the limit and one core pin
+  was over it at SS, 60.004 ps at `clkbuf_leaf_76_core_clk/A`, a leaf buffer on a BUFx16f net of five loads in a 65 x
+  31 um box, which the global route's estimate read at 70.2 ps.
 - ECO with insertion: a detailed route of the changed nets needs as much memory as the first route, because the
   router keeps a quarter of the die's windows at once. A trial stage with 28-cell windows stayed under 17.3 GB but
   left 5,773 violations, and its repair rounds passed 28 GB (`runs/eco_memory.rst`). The flow's ECO swaps Vt only;
-  on backend-8 it needed 2 swaps, both for slew.
+  on backend-8 it needed 2 swaps, both for slew, and on backend-10 7, all for setup.
 - Output port buffers are where global placement put them; two far from their pins were upsized at the global
   route. Only the new input buffers are placed at their pins.
 - The west edge's pin band holds 536 delay cells on the input ports' nets after the route stages, mostly two per
@@ -119,9 +119,12 @@ Open:
   falling-edge arc of 451.4 ps, where the clock tree check reads 324.0 ps to the latest register; the difference
   was not read. `apb_penable` and `apb_paddr[1:0]` have no timed path in any mode, since the APB logic does not
   read them.
-- The global route took 2,446 s on backend-6, 5,294 s on backend-7 and 3,503 s on backend-9, which ran on three
-  machines of the same kind; the cause of the spread was not read.
-- Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,704 cells against about 50,000, the
+- The integration notes' figures (clock arrivals, model errors, output slews) are backend-8's, on release 1.0's RTL.
+  Backend-10's views were written and checked by `make signoff` (all six models within tolerance, worst 23.0 ps),
+  but the notes were not rewritten from them.
+- The global route took 2,446 s on backend-6, 5,294 s on backend-7, 3,503 s on backend-9 and 4,600 s on backend-10
+  (with the larger slew margin), on machines of the same kind; the cause of the spread was not read.
+- Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,637 cells against about 50,000, the
   staging word's wiring into both table channels, the SI hold exception that rests on the equivalence proof, the
   Verilator-only bench, and the saturation-flag mutant that sign-off's mutants check still lists.
 
