@@ -52,7 +52,8 @@ early: $(PLACED_ODB)
 # runs even when another fails, and the target fails at the end if any did.
 SIGNOFF_OWN := check-clock-tree check-final test-scan-flush test-gate-xprop test-reset-sweep test-gate-cases \
 	test-rate-switch test-xprop check-clock-tree-cases test-logger-saturation test-logger-saturation-case \
-	check-switch-gating check-switch-gating-case views check-views-cases test-logger-count check-eco-cases
+	check-switch-gating check-switch-gating-case views check-views-cases test-logger-count check-eco-cases \
+	check-clock-reroute-case
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff-run
 signoff-run:

@@ -11,11 +11,13 @@ GRT_SHIFT_ODB := $(FLOW_DIR)/10_2_grt_shift.odb
 DRT_ODB   := $(FLOW_DIR)/11_drt.odb
 ECO_ODB   := $(FLOW_DIR)/11_2_eco.odb
 ECO_SHIFT_ODB := $(FLOW_DIR)/11_3_eco_shift.odb
+CLOCK_REROUTE_ODB := $(FLOW_DIR)/11_4_clock_reroute.odb
 FINAL_ODB := $(FLOW_DIR)/final.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
-# extraction of the final wires, written by the ECO stage (fill adds none)
-FINAL_SPEF := $(FLOW_DIR)/11_2_eco.spef
+# extraction of the final wires, written by the clock reroute stage (fill adds none)
+export REROUTE_SPEF := $(FLOW_DIR)/11_4_clock_reroute.spef
+FINAL_SPEF := $(REROUTE_SPEF)
 
 # Global route must come out with no overflow and setup no worse than this (ps) before
 # detailed routing starts. With the fitted layer RC the estimate read 1.4 ps better than
@@ -38,7 +40,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach m,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(m).lef)
 STREAM_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts scan_reorder shift_hold grt grt_shift drt eco eco_shift finish check-clock-tree check-clock-tree-cases
+.PHONY: cts scan_reorder shift_hold grt grt_shift drt eco eco_shift clock_reroute finish check-clock-tree check-clock-tree-cases
 
 cts:    $(CTS_ODB)
 scan_reorder: $(REORDER_ODB)
@@ -48,6 +50,7 @@ grt_shift: $(GRT_SHIFT_ODB)
 drt:    $(DRT_ODB)
 eco:    $(ECO_ODB)
 eco_shift: $(ECO_SHIFT_ODB)
+clock_reroute: $(CLOCK_REROUTE_ODB)
 finish: $(FINAL_GDS)
 
 # 9 clock trees and timing repair
@@ -141,12 +144,20 @@ $(STAMPS)/eco_shift.hash: $(STAMPS)/eco.hash FORCE
 $(ECO_SHIFT_ODB): $(STAMPS)/eco_shift.hash | $(ECO_ODB)
 	$(call run_stage,flow/eco_shift.tcl,$(ECO_ODB),$@,11_3_eco_shift)
 
+# 11.4 clock nets near the clock-pin slew limit routed again, every other wire held
+$(STAMPS)/clock_reroute.hash: $(STAMPS)/eco_shift.hash FORCE
+	$(call stage_hash,$< $(COMMON_TCL) flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/clock_route.tcl flow/wire_text.tcl \
+		flow/clock_network.tcl flow/pin_access.tcl flow/vt_swap.tcl $(FLOW_SDC_FILES),)
+
+$(CLOCK_REROUTE_ODB): $(STAMPS)/clock_reroute.hash | $(ECO_SHIFT_ODB)
+	$(call run_stage,flow/clock_reroute.tcl,$(ECO_SHIFT_ODB),$@,11_4_clock_reroute)
+
 # 12 fill, final database, DEF, GDS and picture
-$(STAMPS)/finish.hash: $(STAMPS)/eco_shift.hash FORCE
+$(STAMPS)/finish.hash: $(STAMPS)/clock_reroute.hash FORCE
 	$(call stage_hash,$< $(COMMON_TCL) flow/finish.tcl,$(FILL_CELLS) $(STREAM_LEFS) $(STREAM_GDS))
 
-$(FINAL_ODB): $(STAMPS)/finish.hash | $(ECO_SHIFT_ODB)
-	$(call run_stage,flow/finish.tcl,$(ECO_SHIFT_ODB),$@,12_finish)
+$(FINAL_ODB): $(STAMPS)/finish.hash | $(CLOCK_REROUTE_ODB)
+	$(call run_stage,flow/finish.tcl,$(CLOCK_REROUTE_ODB),$@,12_finish)
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -222,3 +233,23 @@ check-eco-cases:
 			echo "PASS $$name: stopped with $$expect"; \
 		else echo "FAIL $$name: expected $$expect, see $$dir/eco.log"; status=1; fi; \
 	done; exit $$status
+
+# Bad case of the clock reroute stage's closing check, on the flow's database before that stage: the case
+# edits the stage as its file says and must stop it with the message named there. It runs in a folder of its
+# own, so the flow folder's reports and extraction stay as they are.
+CLOCK_REROUTE_CASE := tests/cases/clock_reroute_no_route.sed
+.PHONY: check-clock-reroute-case
+check-clock-reroute-case:
+	@test -r $(ECO_SHIFT_ODB) && test -r $(FLOW_DIR)/11_2_eco.spef || { \
+		echo "FAIL clock reroute case: no ECO database in $(FLOW_DIR)"; exit 1; }
+	@name=$$(basename $(CLOCK_REROUTE_CASE) .sed); dir=$(ECO_CASES_DIR)/$$name; rm -rf $$dir; \
+	mkdir -p $$dir/reports $$dir/logs; \
+	ln -s $(abspath $(FLOW_DIR))/liberty.tcl $(abspath $(FLOW_DIR))/11_2_eco.spef $$dir/; \
+	expect=$$(grep -o -m1 'FLW-[0-9]*' $(CLOCK_REROUTE_CASE)); \
+	sed -f $(CLOCK_REROUTE_CASE) flow/clock_reroute.tcl > $$dir/clock_reroute.tcl; \
+	if cmp -s flow/clock_reroute.tcl $$dir/clock_reroute.tcl; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
+	FLOW_DIR=$$dir IN_ODB=$(ECO_SHIFT_ODB) OUT_ODB=$$dir/out.odb REROUTE_SPEF=$$dir/out.spef timeout 3600 \
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $$dir/stage.log $$dir/clock_reroute.tcl \
+		> $$dir/stage.out 2>&1; \
+	if grep -qF "[ERROR $$expect]" $$dir/stage.log; then echo "PASS $$name: stopped with $$expect"; \
+	else echo "FAIL $$name: expected $$expect, see $$dir/stage.log"; exit 1; fi

@@ -107,45 +107,8 @@ if {$routed} {
   }
 }
 
-# Clock network below a net: cells passed, sink pins, and every pin on the clock
-# path. A clock gate passes the clock from CLK; any other cell with a clock pin is
-# a sink, and a cell without one passes it to its output.
-proc network {net} {
-  set cells {}
-  set sinks {}
-  set pins {}
-  set nets [list $net]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin_name [[$iterm getMTerm] getName]
-      if {[string match ICG* [$master getName]] && $pin_name == "CLK"} {
-        set output [$inst findITerm GCLK]
-      } elseif {[$master isBlock] || [string equal -nocase $pin_name clk]} {
-        lappend sinks $iterm
-        continue
-      } else {
-        set output {}
-        foreach candidate [$inst getITerms] {
-          if {[$candidate isOutputSignal]} {
-            set output $candidate
-          }
-        }
-      }
-      lappend cells $inst
-      lappend pins $iterm
-      if {$output != {} && [$output getNet] != "NULL" && [lsearch -exact $nets [$output getNet]] < 0} {
-        lappend pins $output
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  return [list $cells $sinks $pins]
-}
+# the clock network below a net (flow/clock_network.tcl)
+source [file join [file dirname [file dirname [info script]]] clock_network.tcl]
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

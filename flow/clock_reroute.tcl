@@ -1,0 +1,154 @@
+# Clock nets of the routed cte routed again where a clock pin's slew is near the clock-pin limit
+#
+# The timer of the flow's stages does not apply the SDC's clock-path transition limit at clock pins: on
+# backend-10's routed layout, with the rate64 SDC and the ECO's extraction, it counted no slew miss while a
+# clock gate's CLK pin read 140.7 ps against the 60 ps limit. So no repair after the tree stage saw the clock
+# pins, and the global route took one leaf net (clknet_leaf_20_core_clk, a BUFx24 and eight loads in a 19.7 x
+# 9.2 um box) 30 um south and back, with 18.9 fF of wire where backend-9 had 7.1 fF.
+#
+# This stage reads the slew at every pin of each clock's network at both corners on the ECO's extraction,
+# as the clock tree check does, and takes each net that drives a pin over the limit less a margin. Those nets
+# lose their wires and are routed again by flow/clock_route.tcl in an openroad of its own, with every other wire
+# held, and their new wires come back into this database. Then the stage extracts the layout again and stops
+# where the count of clock pins over the limit did not fall, or on negative setup or hold in rate64. A layout
+# with no pin over the margin passes through unchanged, with the new extraction.
+
+source flow/common.tcl
+source flow/vt_swap.tcl
+source flow/wire_text.tcl
+source flow/clock_network.tcl
+foreach variable {FLOW_SDC REROUTE_SPEF} {
+  if {![info exists ::env($variable)]} {
+    utl::error FLW 110 "$variable is not set"
+  }
+}
+# margin below the limit (ps) at which a net is routed again
+set margin 5.0
+
+read_extracted_timing $::env(FLOW_DIR)/11_2_eco.spef $::env(FLOW_SDC)
+if {![info exists ::clock_slew_limit]} {
+  utl::error FLW 111 "$::env(FLOW_SDC) sets no clock_slew_limit"
+}
+set limit $::clock_slew_limit
+
+set report [open $report_dir/clock_reroute.txt w]
+set before [clock_pin_slews]
+puts $report [format "clock pins          %8d, limit %.1f ps, nets routed again above %.1f ps" [llength $before] \
+  $limit [expr {$limit - $margin}]]
+set chosen {}
+set over_before 0
+foreach entry $before {
+  if {[lindex $entry 0] > $limit} {
+    incr over_before
+  }
+}
+foreach entry $before {
+  lassign $entry slew iterm
+  if {$slew <= $limit - $margin} {
+    break
+  }
+  set net [$iterm getNet]
+  puts $report [format "before %8.1f ps at %s on %s" $slew [iterm_name $iterm] [$net getName]]
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] == "NULL"} {
+    utl::error FLW 113 "[$net getName] is not a routed signal net"
+  }
+  if {[lsearch -exact $chosen [$net getName]] < 0} {
+    lappend chosen [$net getName]
+  }
+}
+puts $report "nets routed again   [llength $chosen]: $chosen"
+
+if {[llength $chosen] > 0} {
+  # The route, in an openroad of its own (flow/clock_route.tcl). Where it leaves violations, the held nets that
+  # they name are routed again too, and the route is run once more, up to three times.
+  set nets_file $::env(FLOW_DIR)/clock_reroute_nets.txt
+  set wires_file $::env(FLOW_DIR)/clock_reroute_wires.txt
+  set drc_file $report_dir/clock_route_drc.rpt
+  set ::env(REROUTE_NETS) $nets_file
+  set ::env(REROUTE_WIRES) $wires_file
+  set routed_nets $chosen
+  for {set attempt 1} {1} {incr attempt} {
+    set channel [open $nets_file w]
+    puts $channel [join $routed_nets \n]
+    close $channel
+    file delete -force $wires_file $drc_file
+    set log $::env(FLOW_DIR)/logs/11_4_clock_route_$attempt.log
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $log \
+      flow/clock_route.tcl > [file rootname $log].out 2>@1} message]
+    puts $report "route $attempt: [llength $routed_nets] nets, [expr {$failed ? "failed" : "clean"}]"
+    if {!$failed} {
+      break
+    }
+    set added {}
+    if {[file exists $drc_file] && $attempt < 3} {
+      set channel [open $drc_file]
+      set text [read $channel]
+      close $channel
+      foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net != "NULL" && ![$net isSpecial] && [lsearch -exact $routed_nets $name] < 0 \
+            && [lsearch -exact $added $name] < 0} {
+          lappend added $name
+        }
+      }
+    }
+    if {$added == {}} {
+      utl::error FLW 114 "the route of the chosen clock nets failed, see $log: $message"
+    }
+    puts $report "  held nets in its violations, routed again too: $added"
+    lappend routed_nets {*}$added
+  }
+  set channel [open $wires_file]
+  set wires [read $channel]
+  close $channel
+  set routed {}
+  foreach entry [split [string trim $wires] \n] {
+    lassign $entry name steps
+    set net [$block findNet $name]
+    if {$net == "NULL" || [lsearch -exact $routed_nets $name] < 0} {
+      utl::error FLW 115 "$wires_file names $name, which was not chosen"
+    }
+    odb::dbWire_destroy [$net getWire]
+    # routed with the default rule (flow/clock_route.tcl)
+    $net setNonDefaultRule NULL
+    wire_from_text $net $steps
+    lappend routed $name
+  }
+  if {[lsort $routed] != [lsort $routed_nets]} {
+    utl::error FLW 116 "$wires_file holds wires for [llength $routed] of [llength $routed_nets] nets"
+  }
+}
+
+write_stage
+
+# timing on a new extraction, read in an openroad of its own (flow/clock_reroute_check.tcl): read again into
+# this session, the extraction left every clock pin's slew as before the route (backend-10, where the new
+# extraction gave the leaf net 8.7 fF for 18.9)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(REROUTE_SPEF)
+close $report
+set results $::env(FLOW_DIR)/clock_reroute_results.txt
+file delete -force $results
+set ::env(CHECK_IN_ODB) $::env(OUT_ODB)
+set ::env(REROUTE_MARGIN) $margin
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log $::env(FLOW_DIR)/logs/11_4_clock_reroute_check.log flow/clock_reroute_check.tcl \
+    > $::env(FLOW_DIR)/logs/11_4_clock_reroute_check.out 2>@1} message] || ![file readable $results]} {
+  utl::error FLW 119 "the timing of the rerouted layout failed, see logs/11_4_clock_reroute_check.log: $message"
+}
+set channel [open $results]
+lassign [read $channel] over wns hold
+close $channel
+if {![string is integer -strict $over] || ![string is double -strict $wns] || ![string is double -strict $hold]} {
+  utl::error FLW 120 "unreadable results in $results"
+}
+# The stage stops where the route did not lower the count of clock pins over the limit; pins left over the limit
+# are for the clock tree check to judge.
+if {$over > 0 && $over >= $over_before} {
+  utl::error FLW 117 "$over clock pins over the $limit ps limit after the reroute, $over_before before it,\
+    see clock_reroute.txt"
+}
+if {$wns < 0 || $hold < 0} {
+  utl::error FLW 118 [format "rate64 setup %.1f ps or hold %.1f ps negative after the reroute" $wns $hold]
+}
