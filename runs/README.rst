@@ -36,6 +36,7 @@ backend-9a    global route       +37.7 (GR)   0.0 (GR)     +6.6 (GR)   0        
 backend-9 (1) clock tree         +38.6 (tree) 0.0 (tree)   +3.4 (tree) \-         \-   225.0 x 270.0 um, 78,396 cells
 backend-9     GDS                +27.6 (ECO)  0.0 (ECO)    +7.2 (ECO)  0          0    225.0 x 270.0 um, 73,952 cells
 backend-10    GDS                +7.7 (ECO)   0.0 (ECO)    +4.5 (ECO)  0          0    225.0 x 270.0 um, 74,596 cells
+backend-10r   GDS                +7.7 (CR)    \-           +4.5 (CR)   0          0    225.0 x 270.0 um, 74,596 cells
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -59,7 +60,9 @@ past its time limit. Backend-5e's are read as backend-5d's, its DRC column after
 stopped in round 2; the second ran to its end from the same database). Backend-5g's row is its fourth tree, the
 committed one. Backend-6's timing is from its detailed-route stage, on that stage's extraction (``(DR)``), since its
 build was lost with the machine before its sign-off ended; its DRC column is the router's count at the end. Backend-7's
-timing is from its ECO stage's report, on that stage's extraction (``(ECO)``). The
+timing is from its ECO stage's report, on that stage's extraction (``(ECO)``). Backend-10r's is from its clock
+reroute stage's report, on that stage's extraction (``(CR)``), which gives no TNS; its DRC column is the count of
+the stage's own route at its end, and backend-10's route holds the rest. The
 other runs' timing columns are from the tree stage, with placement parasitics.
 
 Records:
@@ -113,3 +116,6 @@ Records:
   and a slew margin of 31% on the global route from backend-9's estimate against its extraction; sign-off passes
   its checks and the clock tree check fails on seven clock pins, behind a leaf net that the detailed route
   lengthened.
+* Clock nets routed again (backend-10r): why the flow's stages never saw the clock pins, a stage that routes the
+  clock nets near the limit again with every other wire held, its trial routes, and one pin left over the limit
+  on the root net.

@@ -10,8 +10,8 @@ cte,exceptions,28
 cte,hold_slack_ns,0.004482
 cte,max_delays_ns,1.0
 cte,period_ns,1.0
-cte,power_mw,136.83114173874822
-cte,setup_slack_ns,0.007735
+cte,power_mw,136.81877371528455
+cte,setup_slack_ns,0.007736
 cte,synth_cells,61637
 cte,timed_endpoints,83090
-cte,wire_length_um,1531869.805
+cte,wire_length_um,1531812.053

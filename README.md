@@ -13,18 +13,22 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 The block is not signed off. The RTL was repaired after release 1.0 (`doc/release.rst`) for six faults at the ports
 (commit f4285ee, with the switch's comment in 7006ae6). Each fault has a test that fails on release 1.0's RTL and
-passes on the repair (`doc/design_review.rst`, DR-20 to DR-25). The layout of that RTL is backend-10, the flow of
-commit 713aef6 at 8 threads, judged by `make signoff` at commit 98aee60, with the ECO's bad cases again at 09ea780 and
-the sign-off run again with its record set (`runs/backend_fourteenth.rst`). Its sign-off run reads SIGNOFF PASS with
-29 checks (`runs/signoff_backend_10.txt`), but the project's clock tree check fails on it: 7 clock pins are over the
-60 ps limit at SS and 5 at FF, worst 133.3 ps at a clock gate's pin behind a leaf net that the detailed route
-lengthened. That item is listed in `signoff/pending`, and until it passes the block is not signed off. Backend-9, the
-first layout of the repaired RTL, failed sign-off on two data pins over the slew limit and on an unbounded reset
-crossing (`runs/backend_thirteenth.rst`), which the constraints and the route stages' slew margin of backend-10 mend.
+passes on the repair (`doc/design_review.rst`, DR-20 to DR-25). The layout of that RTL is backend-10r: backend-10's
+route (the flow of commit 713aef6 at 8 threads, `runs/backend_fourteenth.rst`) taken on by the clock reroute stage of
+commit 9fabe1a, which routes again the clock nets whose pins read near the clock-pin limit, judged by `make signoff`
+at commit 9fabe1a (`runs/backend_fifteenth.rst`). Its sign-off run reads SIGNOFF FAIL
+(`runs/signoff_backend_10r.txt`): 27 checks pass, and `routing` and `drc` fail on M3 corner-to-corner spacing at two
+places of the rerouted leaf net `clknet_leaf_20_core_clk` (one of them also in the DRC deck, M3.S.6), which the
+stage's route did not hold against the wires it kept. The project's clock tree check fails on one pin:
+`clkbuf_0_core_clk/A`, the load of the root net, at 64.6 ps at SS and 63.2 ps at FF against the 60 ps limit (on
+backend-10, before the stage, 7 pins were over at SS, worst 133.3 ps). That item is listed in `signoff/pending`, and
+until it passes the block is not signed off. Backend-9, the first layout of the repaired RTL, failed sign-off on two
+data pins over the slew limit and on an unbounded reset crossing (`runs/backend_thirteenth.rst`), which the
+constraints and the route stages' slew margin of backend-10 mend.
 
 Release 1.0's own layout, backend-8, reads SIGNOFF PASS (`runs/signoff_backend_8.txt`,
 `runs/signoff_release_1_0.txt`) on the RTL before the repair, and its clock tree check fails on one pin at 71.5 ps,
-so release 1.0 is not signed off either. The layout figures below are backend-10's unless another run is named; the
+so release 1.0 is not signed off either. The layout figures below are backend-10r's unless another run is named; the
 bench figures are from the repaired RTL and the bench of commit 53d3a2e.
 
 | Target | Limit | Measured | Run |
@@ -35,18 +39,18 @@ bench figures are from the repaired RTL and the bench of commit 53d3a2e.
 | cells | about 50,000 | 61,637 after synthesis (`NUM_GEN` 2); 74,596 in the final layout without fill and taps | sign-off `size`, placement check |
 | outline | 225.0 x 270.0 um, at most 61,000 um2 | 225.018 x 270.0 um (60,755 um2), 56.11% at the floorplan | sign-off `goals`, placement check |
 | global route overflow | none | 0 | backend-10 |
-| detailed route violations | none | 0 after 17 rounds | backend-10 |
+| detailed route violations | none | 0 after 17 rounds; the clock reroute's route of three nets, 0 after 4 rounds | backend-10, backend-10r |
 | setup, sign-off | not negative | +7.7 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | sign-off `slack` |
 | hold, sign-off | not negative | +4.5 ps at FF in every mode (a history SRAM's write data) | sign-off `slack` |
-| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 71.0 ps / 343.9 ps on the final extraction (`lclk_lo` 71.0 / 345.5) | `make check-clock-tree` |
-| clock-pin slew | 60 ps | sign-off at TT passes (36.8 ps); 7 pins over at SS and 5 at FF, 133.3 ps at SS at `u_regs/g_stage[4].u_stage_gate/u_icg_3/CLK` | sign-off `clocks`, `make check-clock-tree` |
+| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 56.9 ps / 330.0 ps on the final extraction (`lclk_lo` 56.9 / 331.7) | `make check-clock-tree` |
+| clock-pin slew | 60 ps | sign-off at TT passes (36.8 ps); 1 pin over at SS and at FF in every mode, 64.6 ps at SS and 63.2 ps at FF at `clkbuf_0_core_clk/A` | sign-off `clocks`, `make check-clock-tree` |
 | data slew | 320 ps | 0 pins over, worst 316.3 ps at FF and 303.6 ps at SS | sign-off `electrical` |
 | port buffers | every port | every port | sign-off `electrical` |
 | keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | placement check on the final layout |
 | SLVT share | at most 35% | 25.1% of cells without fill and taps | placement check |
-| switch gating checks, setup / hold | not negative | `lclk_hi` half +357.3 / +73.6 ps at SS, +418.6 / +30.4 at FF; `lclk_lo` half +827.3 / +73.3 at SS, +888.2 / +30.6 at FF | `make check-switch-gating` (`runs/switch_gating_backend_10.txt`) |
+| switch gating checks, setup / hold | not negative | `lclk_hi` half +357.3 / +73.6 ps at SS, +418.6 / +30.4 at FF; `lclk_lo` half +827.3 / +73.3 at SS, +888.2 / +30.6 at FF | `make check-switch-gating` (`runs/switch_gating_backend_10.txt`; the same figures on backend-10r) |
 | timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 23.0 ps at FF | `make views` |
-| DRC | none | none in the 125 of 621 windows that the deck ran on; the routing check finds no violation, open or short | sign-off `drc`, `routing` |
+| DRC | none | 1 marker (M3.S.6 at 65.47, 138.18 um) in the 125 of 621 windows that the deck ran on; the routing check finds 2 M3 corner-spacing violations on the rerouted leaf net, no open or short | sign-off `drc`, `routing` |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make bench` |
 | static IR drop | at most 3% per rail | 1.63% VDD, 1.58% VSS at 136.8 mW (TT) | sign-off `ir` |
@@ -65,17 +69,32 @@ legalisation, a clock switch beside its pins, sized clock drivers, the layer RC 
 scan chains ordered by clock net after the tree; the hand-off views with their checks; the own checks, all run by
 `make signoff`; the routing check's read-back of the clock gates, the saturation proof's bad case under `make
 signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note. On
-backend-10 sign-off passes all 28 checks that apply, and the own checks pass but the clock tree check (below).
+backend-10r sign-off passes 27 of the 29 checks that apply (not `routing` and `drc`), and the own checks pass but the
+clock tree check (below).
 
 Open:
 
-- Clock-pin slew on backend-10, the one own check that fails: 7 pins over 60 ps at SS and 5 at FF. The worst four
-  are the clock gates on `clknet_leaf_20_core_clk`, a BUFx24 leaf of eight loads in a 19.7 x 9.2 um box, whose
-  extracted wire is 18.9 fF against 7.1 fF on backend-9 with the same cells and pins, so the detailed route took a
-  longer path for it; why was not read. The root net's load and the upper register table's clock feed read 63.7
-  and 62.8 ps at SS (58.7 and 57.8 ps on backend-9). The flow's ECO reads no clock-path slew miss on the same
-  extraction; that difference was not read either. No repair was tried: the ECO swaps Vt only, and a new route of
-  the net needs a detailed route (see ECO with insertion below).
+- Sign-off fails on backend-10r in `routing` and `drc`: the clock reroute stage's route of
+  `clknet_leaf_20_core_clk` breaks M3 corner-to-corner spacing against `history_write_data[947]` at (67.815,
+  144.461) um and against `u_regs/g_stage[13].stage_clk_1` at (65.475, 138.180) um; the DRC deck reads the second
+  (M3.S.6). The stage's router held the other nets as special wires and did not report these. Backend-10's own
+  route had none. Not yet mended: the stage does not read its result with a DRC of its own.
+- Clock-pin slew, the one own check that fails on backend-10r: `clkbuf_0_core_clk/A` reads 64.6 ps at SS and
+  63.2 ps at FF. It is the only load of the root net `core_clk`, 105 um from the switch's BUFx24, which runs 98 um
+  on M4 (on backend-9, 58 um on M6 and 58.7 ps). The clock reroute stage routed it again, with guides that offer
+  the whole way on M6 and M7 only, but the router took the same M4 track, now without the tree's double-spacing
+  rule (63.9 ps before). A repeater halfway, or a route held to M6 and M7, was not tried.
+- The flow's timer does not apply the SDC's clock-path transition limit (`set_max_transition -clock_path`) at clock
+  pins: with the rate64 SDC, one or two corners and the extraction, `sta::max_slew_violation_count` and
+  `report_check_types -max_slew` count no miss at a clock gate's pin at 140.7 ps and apply the 320 ps data limit
+  there. So no repair after the tree stage reads the clock pins; only the clock reroute stage and the clock tree
+  check read them, by their own walk of the clock network. On backend-10 the global route took a leaf net 30 um
+  out of its box unseen, which the stage mended on backend-10r.
+- The clock reroute stage's route holds every other wire, and a net it routes keeps the default rule. Its guides
+  are its own boxes, not the global router's, whose guides do not count the held wires and left shorts. It deletes
+  the access points of the first route, with which the router crashed at its end. Where its route leaves
+  violations it routes the held nets that they name too, up to three times; that path was not exercised on
+  backend-10r, whose first route was clean.
 - The port registers' asynchronous clear is not timed from `rst_n`: OpenSTA does not follow a clear pin to the
   output, so the time from `link_rst` to the four ports (within three cycles of the slower link clock) rests on the
   switch test and the bench, not on the timing models. The wire from `link_rst` to the port reset flops' set pins is
