@@ -53,7 +53,7 @@ early: $(PLACED_ODB)
 SIGNOFF_OWN := check-clock-tree check-final test-scan-flush test-gate-xprop test-reset-sweep test-gate-cases \
 	test-rate-switch test-xprop check-clock-tree-cases test-logger-saturation test-logger-saturation-case \
 	check-switch-gating check-switch-gating-case views check-views-cases test-logger-count check-eco-cases \
-	check-clock-reroute-case
+	check-clock-reroute-case check-clock-route-case
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff-run
 signoff-run:
@@ -65,6 +65,8 @@ signoff: finish
 ifeq ($(SIGNOFF_ORDERED),1)
 check-switch-gating check-switch-gating-case: signoff-run
 check-views-cases: views
+# the route check's case needs as much memory as the reroute stage's case: one after the other
+check-clock-route-case: check-clock-reroute-case
 endif
 
 # placed checks on the final layout, SLVT share included

@@ -146,8 +146,9 @@ $(ECO_SHIFT_ODB): $(STAMPS)/eco_shift.hash | $(ECO_ODB)
 
 # 11.4 clock nets near the clock-pin slew limit routed again, every other wire held
 $(STAMPS)/clock_reroute.hash: $(STAMPS)/eco_shift.hash FORCE
-	$(call stage_hash,$< $(COMMON_TCL) flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/clock_route.tcl flow/wire_text.tcl \
-		flow/clock_network.tcl flow/pin_access.tcl flow/vt_swap.tcl $(FLOW_SDC_FILES),)
+	$(call stage_hash,$< $(COMMON_TCL) flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/clock_route.tcl \
+		flow/clock_route_check.tcl flow/wire_text.tcl flow/clock_network.tcl flow/pin_access.tcl flow/vt_swap.tcl \
+		$(FLOW_SDC_FILES),)
 
 $(CLOCK_REROUTE_ODB): $(STAMPS)/clock_reroute.hash | $(ECO_SHIFT_ODB)
 	$(call run_stage,flow/clock_reroute.tcl,$(ECO_SHIFT_ODB),$@,11_4_clock_reroute)
@@ -253,3 +254,19 @@ check-clock-reroute-case:
 		> $$dir/stage.out 2>&1; \
 	if grep -qF "[ERROR $$expect]" $$dir/stage.log; then echo "PASS $$name: stopped with $$expect"; \
 	else echo "FAIL $$name: expected $$expect, see $$dir/stage.log"; exit 1; fi
+
+# Bad case of the check of the clock reroute stage's route (flow/clock_route_check.tcl): a wire of a rerouted
+# clock net that breaks the corner spacing against two other nets, on the flow's database before that stage. The
+# check must report a violation naming the net. It runs in a folder of its own.
+CLOCK_ROUTE_CASE := tests/cases/clock_route_corner_spacing.wires
+.PHONY: check-clock-route-case
+check-clock-route-case:
+	@test -r $(ECO_SHIFT_ODB) || { echo "FAIL clock route case: no ECO database in $(FLOW_DIR)"; exit 1; }
+	@name=$$(basename $(CLOCK_ROUTE_CASE) .wires); dir=$(ECO_CASES_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	grep -v '^#' $(CLOCK_ROUTE_CASE) | cut -d' ' -f1 > $$dir/nets.txt; \
+	IN_ODB=$(ECO_SHIFT_ODB) REROUTE_NETS=$$dir/nets.txt REROUTE_WIRES=$(CLOCK_ROUTE_CASE) \
+		ROUTE_CHECK_REPORT=$$dir/check.rpt timeout 1800 openroad -no_init -no_splash -exit -threads $(THREADS) \
+		-log $$dir/check.log flow/clock_route_check.tcl > $$dir/check.out 2>&1; \
+	count=$$(sed -n 's/^violations naming a routed net: \([0-9]*\)$$/\1/p' $$dir/check.rpt 2>/dev/null); \
+	if [ -n "$$count" ] && [ "$$count" -gt 0 ]; then echo "PASS $$name: $$count violations found"; \
+	else echo "FAIL $$name: the check found no violation or did not end, see $$dir/check.log"; exit 1; fi

@@ -9,9 +9,10 @@
 # This stage reads the slew at every pin of each clock's network at both corners on the ECO's extraction,
 # as the clock tree check does, and takes each net that drives a pin over the limit less a margin. Those nets
 # lose their wires and are routed again by flow/clock_route.tcl in an openroad of its own, with every other wire
-# held, and their new wires come back into this database. Then the stage extracts the layout again and stops
-# where the count of clock pins over the limit did not fall, or on negative setup or hold in rate64. A layout
-# with no pin over the margin passes through unchanged, with the new extraction.
+# held; flow/clock_route_check.tcl checks the new wires among all the others, and the nets are routed again
+# away from what it finds. Their new wires come back into this database. Then the stage extracts the layout again
+# and stops where the count of clock pins over the limit did not fall, or on negative setup or hold in rate64. A
+# layout with no pin over the margin passes through unchanged, with the new extraction.
 
 source flow/common.tcl
 source flow/vt_swap.tcl
@@ -59,44 +60,92 @@ foreach entry $before {
 puts $report "nets routed again   [llength $chosen]: $chosen"
 
 if {[llength $chosen] > 0} {
-  # The route, in an openroad of its own (flow/clock_route.tcl). Where it leaves violations, the held nets that
-  # they name are routed again too, and the route is run once more, up to three times.
+  # The route, in an openroad of its own (flow/clock_route.tcl), then the check of its wires among all the others
+  # (flow/clock_route_check.tcl), in another. Where the route leaves violations, the other nets that they name are
+  # routed again too. Where the check finds a violation, the next route gets a blockage on the violation's layer
+  # over its box and 0.03 um round it, so that the routed net keeps the spacing there from the held wire (M3's
+  # corner spacing is 0.02 um). Routing the held nets of the check's violations too did not end: on backend-10's
+  # route, the two held nets of the leaf net's corner spacings, routed with it, left corner spacings against
+  # three more held nets. The route runs up to three times.
   set nets_file $::env(FLOW_DIR)/clock_reroute_nets.txt
   set wires_file $::env(FLOW_DIR)/clock_reroute_wires.txt
+  set blockages_file $::env(FLOW_DIR)/clock_reroute_blockages.txt
   set drc_file $report_dir/clock_route_drc.rpt
+  set check_file $report_dir/clock_route_check.rpt
   set ::env(REROUTE_NETS) $nets_file
   set ::env(REROUTE_WIRES) $wires_file
+  set ::env(REROUTE_BLOCKAGES) $blockages_file
+  set ::env(ROUTE_CHECK_REPORT) $check_file
   set routed_nets $chosen
+  set blockages {}
+  set bloat 0.03
   for {set attempt 1} {1} {incr attempt} {
     set channel [open $nets_file w]
     puts $channel [join $routed_nets \n]
     close $channel
-    file delete -force $wires_file $drc_file
+    set channel [open $blockages_file w]
+    foreach blockage $blockages {
+      puts $channel $blockage
+    }
+    close $channel
+    file delete -force $wires_file $drc_file $check_file
     set log $::env(FLOW_DIR)/logs/11_4_clock_route_$attempt.log
     set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $log \
       flow/clock_route.tcl > [file rootname $log].out 2>@1} message]
-    puts $report "route $attempt: [llength $routed_nets] nets, [expr {$failed ? "failed" : "clean"}]"
-    if {!$failed} {
-      break
-    }
-    set added {}
-    if {[file exists $drc_file] && $attempt < 3} {
-      set channel [open $drc_file]
-      set text [read $channel]
-      close $channel
-      foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net != "NULL" && ![$net isSpecial] && [lsearch -exact $routed_nets $name] < 0 \
-            && [lsearch -exact $added $name] < 0} {
-          lappend added $name
+    puts $report "route $attempt: [llength $routed_nets] nets, [llength $blockages] blockages,\
+      [expr {$failed ? "failed" : "clean"}]"
+    if {$failed} {
+      set added {}
+      if {[file exists $drc_file] && $attempt < 3} {
+        set channel [open $drc_file]
+        set text [read $channel]
+        close $channel
+        # the reports give the database's names, brackets escaped as findNet takes them
+        foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+          set net [$block findNet $name]
+          if {$net != "NULL" && ![$net isSpecial] && [lsearch -exact $routed_nets $name] < 0 \
+              && [lsearch -exact $added $name] < 0} {
+            lappend added $name
+          }
         }
       }
+      if {$added == {}} {
+        utl::error FLW 114 "the route of the chosen clock nets failed, see $log: $message"
+      }
+      puts $report "  held nets in its violations, routed again too: $added"
+      lappend routed_nets {*}$added
+      continue
     }
-    if {$added == {}} {
-      utl::error FLW 114 "the route of the chosen clock nets failed, see $log: $message"
+    set check_log $::env(FLOW_DIR)/logs/11_4_clock_route_check_$attempt.log
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $check_log \
+        flow/clock_route_check.tcl > [file rootname $check_log].out 2>@1} message] \
+        || ![file readable $check_file]} {
+      utl::error FLW 121 "the check of the route's wires failed, see $check_log: $message"
     }
-    puts $report "  held nets in its violations, routed again too: $added"
-    lappend routed_nets {*}$added
+    set channel [open $check_file]
+    set text [string trim [read $channel]]
+    close $channel
+    if {![regexp {violations naming a routed net: (\d+)$} $text - found]} {
+      utl::error FLW 122 "$check_file does not end in its count"
+    }
+    puts $report "check $attempt: $found violations naming a routed net"
+    if {$found == 0} {
+      break
+    }
+    set boxes [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+    if {[llength $boxes] != 6 * $found} {
+      utl::error FLW 124 "[expr {[llength $boxes] / 6}] boxes read from $check_file for $found violations"
+    }
+    if {$attempt >= 3} {
+      utl::error FLW 123 "the route of the chosen clock nets left violations after route $attempt, see $check_file"
+    }
+    foreach {- x1 y1 x2 y2 layer} $boxes {
+      set blockage [list $layer {*}[lmap value [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] \
+        [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]] {format %.3f $value}]]
+      puts $report "  blockage for the next route: $blockage um"
+      lappend blockages $blockage
+    }
   }
   set channel [open $wires_file]
   set wires [read $channel]

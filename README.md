@@ -156,11 +156,12 @@ Open:
 | `make test-logger-count` | the logger's counters counted through 2^32 events at its ports, on the RTL and on the saturation-flag bad case (about 31 minutes each, side by side with `-j 2`, outside CI) |
 | `make place` | ORFS synthesis, then the project's Tcl stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
-| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), the clock nets whose pins read within 5 ps of the clock-pin limit routed again with every other wire held, fill and the GDS |
+| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), the clock nets whose pins read within 5 ps of the clock-pin limit routed again with every other wire held (long two-pin nets held to the top two layers by blockages below them, the new wires checked among all the others by the detailed router's check, and routed again with a blockage at each violation that it finds), fill and the GDS |
 | `make signoff` | the flow to GDS, then the full `signoff run` and every own check on the final database side by side, the switch's gating report and the hand-off views among them (hours, outside CI) |
 | `make views` | the hand-off views of the final layout in `FLOW_DIR/views`: GDS, LEF, a Liberty model per mode at SS and FF, netlists, SPEF, the signed-off SDC of each mode and the pin table `cte_pins.csv`, with the checks of the LEF and of each model against the flat block |
 | `make check-eco-cases` | the ECO stage on the routed database edited by each `tests/cases/eco_guard_*.sed`, which must stop it with the message that the case names (part of `make signoff`) |
 | `make check-clock-reroute-case` | the clock reroute stage edited by `tests/cases/clock_reroute_no_route.sed` (no net routed), which its closing check must stop (part of `make signoff`) |
+| `make check-clock-route-case` | the clock reroute stage's route check on `tests/cases/clock_route_corner_spacing.wires` (backend-10r's leaf net wire with two corner-spacing violations), which it must report (part of `make signoff`) |
 | `make check-switch-gating` | the setup and hold slack of the clock switch's enables, per half at SS and FF, from the sign-off run's timing reports |
 | `make rc-correlation` | the global route's parasitic estimate against the extraction, per net and endpoint, and the layer RC fitted to it (`flow/layer_rc.tcl`) |
 
