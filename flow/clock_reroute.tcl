@@ -23,6 +23,70 @@ foreach variable {FLOW_SDC REROUTE_SPEF} {
     utl::error FLW 110 "$variable is not set"
   }
 }
+# The free place for a cell nearest a point, within a window round it: {distance x y orient}, or {} where none
+# is free. Cells, macros and placement blockages take up their boxes; each row's free gaps are searched.
+proc free_place {block master x y window} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x - $window && [$box xMin] < $x + $window && [$box yMax] > $y - $window \
+        && [$box yMin] < $y + $window} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set bottom [$row_box yMin]
+    if {[$row_box yMax] - $bottom != $height || abs($bottom + $height / 2 - $y) > $window} {
+      continue
+    }
+    set step [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set gaps {}
+    foreach box $taken {
+      lassign $box left - right top
+      if {[lindex $box 1] < $bottom + $height && $top > $bottom} {
+        lappend gaps [list $left $right]
+      }
+    }
+    set from [expr {max([$row_box xMin], $x - $window)}]
+    set to [expr {min([$row_box xMax], $x + $window)}]
+    foreach box [lsort -integer -index 0 $gaps] {
+      lassign $box left right
+      if {$left > $from} {
+        set best [nearest_in_gap $best $from [expr {min($left, $to)}] $origin $step $width $height $x $y \
+          $bottom [$row getOrient]]
+      }
+      set from [expr {max($from, $right)}]
+    }
+    set best [nearest_in_gap $best $from $to $origin $step $width $height $x $y $bottom [$row getOrient]]
+  }
+  return $best
+}
+
+# the site in a row's free gap nearest the point, where it is nearer than the best so far
+proc nearest_in_gap {best from to origin step width height x y bottom orient} {
+  set first [expr {$origin + int(ceil(double($from - $origin) / $step)) * $step}]
+  set last [expr {$origin + int(floor(double($to - $width - $origin) / $step)) * $step}]
+  if {$last < $first} {
+    return $best
+  }
+  set left [expr {$origin + int(round(double($x - $width / 2 - $origin) / $step)) * $step}]
+  set left [expr {min(max($left, $first), $last)}]
+  set distance [expr {abs($left + $width / 2 - $x) + abs($bottom + $height / 2 - $y)}]
+  if {$best == {} || $distance < [lindex $best 0]} {
+    return [list $distance $left $bottom $orient]
+  }
+  return $best
+}
+
 # margin below the limit (ps) at which a net is routed again
 set margin 5.0
 
@@ -60,6 +124,70 @@ foreach entry $before {
 puts $report "nets routed again   [llength $chosen]: $chosen"
 
 if {[llength $chosen] > 0} {
+  # The root net core_clk runs 105 um from the clock switch's BUFx24 to the tree's first buffer. Routed again on
+  # its M4 track, its load read 64.6 ps (backend-10r); held to M6 and M7 by blockages below, the wire ran among
+  # held wires with 20.6 fF of coupling for 3.4 and the load read 104.2 ps (trial on backend-10). So a chosen net
+  # with one load more than 80 um from its driver gets a repeater, a copy of the load's cell, at the free place
+  # in the rows nearest the midpoint, and both halves are routed. The route below reads the database with them.
+  set dbu [$block getDbUnitsPerMicron]
+  set repeated {}
+  foreach name $chosen {
+    set net [$block findNet $name]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    lassign $iterms driver load
+    if {![$driver isOutputSignal]} {
+      lassign $iterms load driver
+    }
+    set box [[$driver getInst] getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box [[$load getInst] getBBox]
+    set x2 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y2 [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x1 - $x2) + abs($y1 - $y2) <= 80 * $dbu} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    set place [free_place $block $master [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [expr {20 * $dbu}]]
+    if {$place == {}} {
+      utl::error FLW 126 "no free place for a repeater within 20 um of the middle of $name"
+    }
+    lassign $place - x y orient
+    set repeater [odb::dbInst_create $block $master ${name}_repeater]
+    $repeater setOrient $orient
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set half [odb::dbNet_create $block ${name}_repeated]
+    $half setSigType [$net getSigType]
+    foreach mterm [$master getMTerms] {
+      set iterm [$repeater findITerm [$mterm getName]]
+      switch [$mterm getSigType] {
+        POWER {$iterm connect [$block findNet VDD]}
+        GROUND {$iterm connect [$block findNet VSS]}
+        default {
+          if {[$mterm getIoType] == "INPUT"} {
+            $iterm connect $net
+          } else {
+            $iterm connect $half
+          }
+        }
+      }
+    }
+    $load disconnect
+    $load connect $half
+    puts $report [format "repeater %s (%s) at %.3f %.3f um, %s, on %s; its load on %s" [$repeater getName] \
+      [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient $name [$half getName]]
+    lappend repeated [$half getName]
+  }
+  lappend chosen {*}$repeated
+  if {$repeated != {}} {
+    set ::env(IN_ODB) $::env(FLOW_DIR)/11_4_repeated.odb
+    write_db $::env(IN_ODB)
+  }
+
   # The route, in an openroad of its own (flow/clock_route.tcl), then the check of its wires among all the others
   # (flow/clock_route_check.tcl), in another. Where the route leaves violations, the other nets that they name are
   # routed again too. Where the check finds a violation, the next route gets a blockage on the violation's layer
@@ -157,7 +285,9 @@ if {[llength $chosen] > 0} {
     if {$net == "NULL" || [lsearch -exact $routed_nets $name] < 0} {
       utl::error FLW 115 "$wires_file names $name, which was not chosen"
     }
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     # routed with the default rule (flow/clock_route.tcl)
     $net setNonDefaultRule NULL
     wire_from_text $net $steps

@@ -139,67 +139,6 @@ dict for {name net} $chosen {
   }
 }
 
-# The guides do not hold the detailed router to the top layers: it took the root net core_clk, 105 um from the
-# clock switch's buffer to the tree's first buffer, back onto its M4 track, off its M6 and M7 guides, with 63.9 ps
-# at its load before and 64.6 ps after (backend-10r). On M4 the platform's layer resistance is 20.3 ohm/um, on M6
-# 11.9. So for each chosen net with one load whose two cells lie more than 20 um apart, the layers from M3 up to
-# two below the top are blocked between the two cells' guide boxes, over the width of the net's top-layer guide;
-# the router then climbs in the cells' boxes and runs the wire on the top two layers. M2 is left open, since the
-# cells under the blockage keep their M1 pins' access to it; it is full of held wires, and the chosen nets' wires
-# did not take it. A blockage that would cover a cell of another chosen net is left out, and the log says so.
-set blocked_levels {}
-foreach layer $guide_layers {
-  set level [$layer getRoutingLevel]
-  if {$level >= 3 && $level <= $top_level - 2} {
-    lappend blocked_levels $layer
-  }
-}
-set cell_boxes {}
-dict for {name net} $chosen {
-  foreach iterm [$net getITerms] {
-    lappend cell_boxes $name [[$iterm getInst] getBBox]
-  }
-}
-dict for {name net} $chosen {
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 2} {
-    continue
-  }
-  lassign [lmap iterm $iterms {[$iterm getInst] getBBox}] box_a box_b
-  set margin [expr {2 * $dbu}]
-  set gap_x [expr {max([$box_a xMin] - [$box_b xMax], [$box_b xMin] - [$box_a xMax]) - 2 * $margin}]
-  set gap_y [expr {max([$box_a yMin] - [$box_b yMax], [$box_b yMin] - [$box_a yMax]) - 2 * $margin}]
-  if {max($gap_x, $gap_y) <= 20 * $dbu} {
-    continue
-  }
-  set xs [list [$box_a xMin] [$box_a xMax] [$box_b xMin] [$box_b xMax]]
-  set ys [list [$box_a yMin] [$box_a yMax] [$box_b yMin] [$box_b yMax]]
-  set net_box [guide_box $xs $ys [expr {8 * $dbu}]]
-  if {$gap_x >= $gap_y} {
-    set left [expr {min([$box_a xMax], [$box_b xMax]) + $margin}]
-    set blockage [list $left [$net_box yMin] [expr {$left + $gap_x}] [$net_box yMax]]
-  } else {
-    set bottom [expr {min([$box_a yMax], [$box_b yMax]) + $margin}]
-    set blockage [list [$net_box xMin] $bottom [$net_box xMax] [expr {$bottom + $gap_y}]]
-  }
-  lassign $blockage x1 y1 x2 y2
-  set crossed {}
-  foreach {other box} $cell_boxes {
-    if {$other != $name && [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-      lappend crossed $other
-    }
-  }
-  if {$crossed != {}} {
-    puts "no blockage for $name: it would cover cells of [lsort -unique $crossed]"
-    continue
-  }
-  foreach layer $blocked_levels {
-    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
-  }
-  puts "blockage for $name on [lmap layer $blocked_levels {$layer getName}]:\
-    [lmap value $blockage {expr {double($value) / $dbu}}] um"
-}
-
 # Blockages that flow/clock_reroute.tcl sets where the check of an earlier route of these nets found a violation
 # against another net: one a line, the layer and the box in um.
 if {[info exists ::env(REROUTE_BLOCKAGES)] && [file exists $::env(REROUTE_BLOCKAGES)]} {
