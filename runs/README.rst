@@ -37,6 +37,7 @@ backend-9 (1) clock tree         +38.6 (tree) 0.0 (tree)   +3.4 (tree) \-       
 backend-9     GDS                +27.6 (ECO)  0.0 (ECO)    +7.2 (ECO)  0          0    225.0 x 270.0 um, 73,952 cells
 backend-10    GDS                +7.7 (ECO)   0.0 (ECO)    +4.5 (ECO)  0          0    225.0 x 270.0 um, 74,596 cells
 backend-10r   GDS                +7.7 (CR)    \-           +4.5 (CR)   0          0    225.0 x 270.0 um, 74,596 cells
+backend-10s   GDS                +7.8 (CR)    \-           +4.5 (CR)   0          0    225.0 x 270.0 um, 74,597 cells
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -62,8 +63,8 @@ committed one. Backend-6's timing is from its detailed-route stage, on that stag
 build was lost with the machine before its sign-off ended; its DRC column is the router's count at the end. Backend-7's
 timing is from its ECO stage's report, on that stage's extraction (``(ECO)``). Backend-10r's is from its clock
 reroute stage's report, on that stage's extraction (``(CR)``), which gives no TNS; its DRC column is the count of
-the stage's own route at its end, and backend-10's route holds the rest. The
-other runs' timing columns are from the tree stage, with placement parasitics.
+the stage's own route at its end, and backend-10's route holds the rest. Backend-10s's are read the same way.
+The other runs' timing columns are from the tree stage, with placement parasitics.
 
 Records:
 
@@ -119,3 +120,6 @@ Records:
 * Clock nets routed again (backend-10r): why the flow's stages never saw the clock pins, a stage that routes the
   clock nets near the limit again with every other wire held, its trial routes, and one pin left over the limit
   on the root net.
+* Root clock net repeated (backend-10s): the M6 and M7 blockage trial on the root net, a repeater halfway in its
+  place, the reroute stage's own DRC check and its routes round each violation; SIGNOFF PASS and every own check
+  passing.

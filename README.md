@@ -11,46 +11,40 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-The block is not signed off. The RTL was repaired after release 1.0 (`doc/release.rst`) for six faults at the ports
-(commit f4285ee, with the switch's comment in 7006ae6). Each fault has a test that fails on release 1.0's RTL and
-passes on the repair (`doc/design_review.rst`, DR-20 to DR-25). The layout of that RTL is backend-10r: backend-10's
-route (the flow of commit 713aef6 at 8 threads, `runs/backend_fourteenth.rst`) taken on by the clock reroute stage of
-commit 9fabe1a, which routes again the clock nets whose pins read near the clock-pin limit, judged by `make signoff`
-at commit 9fabe1a (`runs/backend_fifteenth.rst`). Its sign-off run reads SIGNOFF FAIL
-(`runs/signoff_backend_10r.txt`): 27 checks pass, and `routing` and `drc` fail on M3 corner-to-corner spacing at two
-places of the rerouted leaf net `clknet_leaf_20_core_clk` (one of them also in the DRC deck, M3.S.6), which the
-stage's route did not hold against the wires it kept. The project's clock tree check fails on one pin:
-`clkbuf_0_core_clk/A`, the load of the root net, at 64.6 ps at SS and 63.2 ps at FF against the 60 ps limit (on
-backend-10, before the stage, 7 pins were over at SS, worst 133.3 ps). That item is listed in `signoff/pending`, and
-until it passes the block is not signed off. Backend-9, the first layout of the repaired RTL, failed sign-off on two
-data pins over the slew limit and on an unbounded reset crossing (`runs/backend_thirteenth.rst`), which the
-constraints and the route stages' slew margin of backend-10 mend.
+The block is signed off on backend-10s: `signoff run` reads SIGNOFF PASS with 29 checks passed and five not
+applicable (`runs/signoff_backend_10s.txt`), and every own check of `make signoff` passes, the clock tree check
+included. The RTL is release 1.0's with six faults at the ports mended (commit f4285ee, with the switch's comment in
+7006ae6). Each fault has a test that fails on release 1.0's RTL and passes on the repair (`doc/design_review.rst`,
+DR-20 to DR-25). Backend-10s is backend-10's route (the flow of commit 713aef6 at 8 threads,
+`runs/backend_fourteenth.rst`) taken on by the clock reroute stage and final stage of commit e42c8c6, judged by
+`make signoff` at that commit (`runs/backend_sixteenth.rst`). The stage puts a repeater halfway on the 105 um root
+net of the core clock, and routes again the clock nets whose pins read near the 60 ps clock-pin limit, checked
+against every other wire by the detailed router's DRC. Release 1.0's layout (backend-8) failed the clock tree check
+on one pin, so this is the first layout of the block that is signed off.
 
-Release 1.0's own layout, backend-8, reads SIGNOFF PASS (`runs/signoff_backend_8.txt`,
-`runs/signoff_release_1_0.txt`) on the RTL before the repair, and its clock tree check fails on one pin at 71.5 ps,
-so release 1.0 is not signed off either. The layout figures below are backend-10r's unless another run is named; the
-bench figures are from the repaired RTL and the bench of commit 53d3a2e.
+The layout figures below are backend-10s's unless another run is named; the bench figures are from the repaired RTL
+and the bench of commit 53d3a2e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | sustained rate (`FIGURE flits_per_kcycle`) | at least 250 | 250 | bench `workload` |
 | pass-through latency (`FIGURE passthrough_cycles`) | at most 3 | 3 | bench `workload` |
 | verdict latency (`FIGURE verdict_cycles`) | at most 6 | 5 | bench `workload` |
-| cells | about 50,000 | 61,637 after synthesis (`NUM_GEN` 2); 74,596 in the final layout without fill and taps | sign-off `size`, placement check |
+| cells | about 50,000 | 61,637 after synthesis (`NUM_GEN` 2); 74,597 in the final layout without fill and taps | sign-off `size`, placement check |
 | outline | 225.0 x 270.0 um, at most 61,000 um2 | 225.018 x 270.0 um (60,755 um2), 56.11% at the floorplan | sign-off `goals`, placement check |
 | global route overflow | none | 0 | backend-10 |
-| detailed route violations | none | 0 after 17 rounds; the clock reroute's route of three nets, 0 after 4 rounds | backend-10, backend-10r |
-| setup, sign-off | not negative | +7.7 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | sign-off `slack` |
+| detailed route violations | none | 0 after 17 rounds; the clock reroute's third route of five nets, clean, and 0 violations naming them in its check | backend-10, backend-10s |
+| setup, sign-off | not negative | +7.8 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | sign-off `slack` |
 | hold, sign-off | not negative | +4.5 ps at FF in every mode (a history SRAM's write data) | sign-off `slack` |
-| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 56.9 ps / 330.0 ps on the final extraction (`lclk_lo` 56.9 / 331.7) | `make check-clock-tree` |
-| clock-pin slew | 60 ps | sign-off at TT passes (36.8 ps); 1 pin over at SS and at FF in every mode, 64.6 ps at SS and 63.2 ps at FF at `clkbuf_0_core_clk/A` | sign-off `clocks`, `make check-clock-tree` |
+| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 56.9 ps / 347.5 ps on the final extraction (`lclk_lo` 56.9 / 349.2) | `make check-clock-tree` |
+| clock-pin slew | 60 ps | 0 pins over in every mode, worst 55.0 ps at SS and 51.2 ps at FF at `u_regs/g_stage[4].u_stage_gate/u_icg_3/CLK`; sign-off at TT passes | `make check-clock-tree`, sign-off `clocks` |
 | data slew | 320 ps | 0 pins over, worst 316.3 ps at FF and 303.6 ps at SS | sign-off `electrical` |
 | port buffers | every port | every port | sign-off `electrical` |
 | keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | placement check on the final layout |
 | SLVT share | at most 35% | 25.1% of cells without fill and taps | placement check |
-| switch gating checks, setup / hold | not negative | `lclk_hi` half +357.3 / +73.6 ps at SS, +418.6 / +30.4 at FF; `lclk_lo` half +827.3 / +73.3 at SS, +888.2 / +30.6 at FF | `make check-switch-gating` (`runs/switch_gating_backend_10.txt`; the same figures on backend-10r) |
+| switch gating checks, setup / hold | not negative | `lclk_hi` half +357.3 / +73.6 ps at SS, +418.6 / +30.4 at FF; `lclk_lo` half +827.3 / +73.3 at SS, +888.2 / +30.6 at FF | `make check-switch-gating` (`runs/switch_gating_backend_10.txt`; the same figures on backend-10s) |
 | timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 23.0 ps at FF | `make views` |
-| DRC | none | 1 marker (M3.S.6 at 65.47, 138.18 um) in the 125 of 621 windows that the deck ran on; the routing check finds 2 M3 corner-spacing violations on the rerouted leaf net, no open or short | sign-off `drc`, `routing` |
+| DRC | none | 0 judged markers in the 125 of 621 windows that the deck ran on; the routing check finds no violation, open or short | sign-off `drc`, `routing` |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make bench` |
 | static IR drop | at most 3% per rail | 1.63% VDD, 1.58% VSS at 136.8 mW (TT) | sign-off `ir` |
@@ -68,33 +62,27 @@ repair with the test inputs free and a stage check that fails on any miss, keep-
 legalisation, a clock switch beside its pins, sized clock drivers, the layer RC fitted to the extraction and the
 scan chains ordered by clock net after the tree; the hand-off views with their checks; the own checks, all run by
 `make signoff`; the routing check's read-back of the clock gates, the saturation proof's bad case under `make
-signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note. On
-backend-10r sign-off passes 27 of the 29 checks that apply (not `routing` and `drc`), and the own checks pass but the
-clock tree check (below).
+signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note; the clock
+reroute stage, with a repeater halfway on a long single-load clock net and a DRC check of its route against every
+other wire. On backend-10s sign-off passes all 29 checks that apply and every own check passes.
 
 Open:
 
-- Sign-off fails on backend-10r in `routing` and `drc`: the clock reroute stage's route of
-  `clknet_leaf_20_core_clk` breaks M3 corner-to-corner spacing against `history_write_data[947]` at (67.815,
-  144.461) um and against `u_regs/g_stage[13].stage_clk_1` at (65.475, 138.180) um; the DRC deck reads the second
-  (M3.S.6). The stage's router held the other nets as special wires and did not report these. Backend-10's own
-  route had none. Not yet mended: the stage does not read its result with a DRC of its own.
-- Clock-pin slew, the one own check that fails on backend-10r: `clkbuf_0_core_clk/A` reads 64.6 ps at SS and
-  63.2 ps at FF. It is the only load of the root net `core_clk`, 105 um from the switch's BUFx24, which runs 98 um
-  on M4 (on backend-9, 58 um on M6 and 58.7 ps). The clock reroute stage routed it again, with guides that offer
-  the whole way on M6 and M7 only, but the router took the same M4 track, now without the tree's double-spacing
-  rule (63.9 ps before). A repeater halfway, or a route held to M6 and M7, was not tried.
+- Insertion delay has little margin: 347.5 ps from `lclk_hi` and 349.2 ps from `lclk_lo` at SS against the 350 ps
+  limit of the clock tree check. The root net's repeater adds about 17.5 ps to every core sink (backend-10r read
+  330.0 and 331.7 ps with one pin over the slew limit).
 - The flow's timer does not apply the SDC's clock-path transition limit (`set_max_transition -clock_path`) at clock
   pins: with the rate64 SDC, one or two corners and the extraction, `sta::max_slew_violation_count` and
   `report_check_types -max_slew` count no miss at a clock gate's pin at 140.7 ps and apply the 320 ps data limit
   there. So no repair after the tree stage reads the clock pins; only the clock reroute stage and the clock tree
   check read them, by their own walk of the clock network. On backend-10 the global route took a leaf net 30 um
-  out of its box unseen, which the stage mended on backend-10r.
+  out of its box unseen, which the clock reroute stage mended.
 - The clock reroute stage's route holds every other wire, and a net it routes keeps the default rule. Its guides
   are its own boxes, not the global router's, whose guides do not count the held wires and left shorts. It deletes
-  the access points of the first route, with which the router crashed at its end. Where its route leaves
-  violations it routes the held nets that they name too, up to three times; that path was not exercised on
-  backend-10r, whose first route was clean.
+  the access points of the first route, with which the router crashed at its end. Its check reads only violations
+  that name a routed net; a violation between two held nets is left to sign-off. Both retry paths ran on
+  backend-10s (a held net routed again after a short, then obstructions at two corner spacings). The stage has run
+  only on backend-10's route, not in a flow from global placement.
 - The port registers' asynchronous clear is not timed from `rst_n`: OpenSTA does not follow a clear pin to the
   output, so the time from `link_rst` to the four ports (within three cycles of the slower link clock) rests on the
   switch test and the bench, not on the timing models. The wire from `link_rst` to the port reset flops' set pins is
@@ -156,7 +144,7 @@ Open:
 | `make test-logger-count` | the logger's counters counted through 2^32 events at its ports, on the RTL and on the saturation-flag bad case (about 31 minutes each, side by side with `-j 2`, outside CI) |
 | `make place` | ORFS synthesis, then the project's Tcl stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
-| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), the clock nets whose pins read within 5 ps of the clock-pin limit routed again with every other wire held (long two-pin nets held to the top two layers by blockages below them, the new wires checked among all the others by the detailed router's check, and routed again with a blockage at each violation that it finds), fill and the GDS |
+| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), the clock nets whose pins read within 5 ps of the clock-pin limit routed again with every other wire held (a repeater halfway on a single-load net longer than 80 um, the new wires checked among all the others by the detailed router's check, and routed again with a blockage at each violation that it finds), fill and the GDS |
 | `make signoff` | the flow to GDS, then the full `signoff run` and every own check on the final database side by side, the switch's gating report and the hand-off views among them (hours, outside CI) |
 | `make views` | the hand-off views of the final layout in `FLOW_DIR/views`: GDS, LEF, a Liberty model per mode at SS and FF, netlists, SPEF, the signed-off SDC of each mode and the pin table `cte_pins.csv`, with the checks of the LEF and of each model against the flat block |
 | `make check-eco-cases` | the ECO stage on the routed database edited by each `tests/cases/eco_guard_*.sed`, which must stop it with the message that the case names (part of `make signoff`) |
