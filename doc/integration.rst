@@ -7,16 +7,16 @@ the ARB/MUX and the PHY face each other through it. These notes are for the engi
 are, what its clocks, resets and supply need from the expander, what timing it was closed to, and how far its views
 can be trusted. What the block does at its ports is given in the interface page ("Variolite-CTE interface").
 
-Every figure here comes from run backend-8, the final layout of release 1.0, unless another run is named. What its
-sign-off and the project's own checks left open is under What was not checked.
+Every figure here comes from run backend-10s, the signed-off layout of the current RTL, unless another run is named.
+What its sign-off and the project's own checks left open is under What was not checked.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database of the flow folder that ``FLOW_DIR`` names, into
 its ``views/`` folder or into ``VIEWS_DIR``. It then checks the LEF against the pin table and every timing
-model against the flat block, and fails if a check fails. On backend-8 it took 22 minutes on four processes,
-beside other checks.
+model against the flat block, and fails if a check fails. Writing the views took 19 minutes on four processes,
+beside the other checks of ``make signoff``.
 
 =========================== ===================================================================================
 File                        Contents
@@ -75,18 +75,22 @@ Clocks
 ============ ======= ================== ================================================================
 Clock        Period  Source             Latency from the pin to the registers, SS and FF (from the models)
 ============ ======= ================== ================================================================
-``lclk_hi``  1.0 ns  PHY, 64 GT/s       325 to 390 ps and 207 to 256 ps in ``rate64``
-``lclk_lo``  2.0 ns  PHY, 32 GT/s       323 to 388 ps and 207 to 256 ps in ``rate32``
-``pclk``     10 ns   control bus        205 to 243 ps and 142 to 173 ps
-``scan_clk`` 10 ns   tester             201 to 441 ps and 140 to 317 ps in ``shift``
+``lclk_hi``  1.0 ns  PHY, 64 GT/s       up to 321 ps and 227 ps in ``rate64``
+``lclk_lo``  2.0 ns  PHY, 32 GT/s       up to 323 ps and 228 ps in ``rate32``
+``pclk``     10 ns   control bus        194 to 217 ps and 131 to 149 ps
+``scan_clk`` 10 ns   tester             190 to 462 ps and 129 to 331 ps in ``shift``
 ============ ======= ================== ================================================================
 
-The latencies are those of the models' clock-tree arcs to the registers' rising edge, earliest to latest, without
-on-chip variation. The models also carry falling-edge arcs, up to 451 ps from ``lclk_hi`` at SS, 264 ps from
-``pclk`` and 496 ps from ``scan_clk``, whose end points were not read. In the rate modes the other link clock reaches
-only the clock switch's own flops, about 15 ps behind its pin at SS and 10 ps at FF. The clock tree check reads the
-latest register 324.0 ps after the ``lclk_hi`` pin at SS, with a skew of 55.4 ps; why the models' arcs reach 390 ps
-was not read. The two link clocks are asynchronous to each other and to ``pclk``.
+The latencies are those of the models' clock-tree arcs from the pin's rising edge to the registers' rising edge,
+earliest to latest, without on-chip variation. A link clock's earliest arc ends at the clock switch's own flops
+beside its pin, so only the latest is given. In the rate modes the other link clock reaches only those flops, 15 to
+16 ps behind its pin at SS and 10 to 12 ps at FF. The models also carry arcs from the pin's falling edge, whose end
+points were not read. At SS those to a rising register edge take 350 to 421 ps from ``lclk_hi`` (352 to 422 ps from
+``lclk_lo``), and those to a falling edge up to 485 ps from ``lclk_hi``, 233 ps from ``pclk`` and 519 ps from
+``scan_clk``. The clock tree check reads the latest register 347.5 ps after the ``lclk_hi`` pin at SS (349.2 ps
+after ``lclk_lo``), with a skew of 56.9 ps. Sign-off's clocks check reads the latest register on a port path at
+320.6 ps from ``lclk_hi``, close to the models' latest arc. Whether the models count only those registers was not
+read. The two link clocks are asynchronous to each other and to ``pclk``.
 
 The core clock is made inside the block by a glitch-free switch between ``lclk_hi`` and ``lclk_lo``. Each half of
 the switch hands over through synchronizers clocked by its own link clock, so the switch needs both clocks from the
@@ -131,9 +135,10 @@ Port budgets
 ------------
 
 The block was closed with these port delays, in percent of the period of the port's clock. They count from the
-mean arrival of that clock at the block's registers, not from its pin, so that the block's own insertion delay
-(about 300 ps at SS, in both rate modes, by the clock tree check) is the expander's to match. The minimum delays
-are 0, so the hold side of every synchronous port is closed with the data changing at the mean clock arrival.
+mean arrival of that clock at the registers on port paths, not from its pin, so that the block's own insertion delay
+is the expander's to match. Sign-off's clocks check reads that mean at 303.4 ps from ``lclk_hi`` and 305.1 ps from
+``lclk_lo`` at SS. The minimum delays are 0, so the hold side of every synchronous port is closed with the data
+changing at the mean clock arrival.
 
 ========================================= ========== ========= ========== ======= ===============================
 Ports                                     Clock      Input max Output max Load    Note
@@ -160,7 +165,7 @@ take 50% of it. The clock uncertainties were 30 ps (1.0 GHz), 60 ps (500 MHz) an
 for hold, with 5% on-chip variation on cells and wires and 10% on the SRAMs.
 
 For example, ``phy_rx_data`` in ``rate64`` may arrive up to 400 ps after the rising edge of ``lclk_hi`` reaches the
-block's mean register, that is about 700 ps after it reaches the ``lclk_hi`` pin at SS.
+port registers on average, that is about 700 ps after it reaches the ``lclk_hi`` pin at SS.
 
 Power
 -----
@@ -181,24 +186,23 @@ VDD    (47.7, 37.8), (47.7, 167.4), (112.5, 102.6), (112.5, 232.2), (177.3, 37.8
 VSS    (47.7, 102.6), (47.7, 232.2), (112.5, 37.8), (112.5, 167.4), (177.3, 102.6), (177.3, 232.2)
 ====== ===================================================================
 
-With that pattern the drop was 1.61% on VDD and 1.58% on VSS at 136.2 mW, the sign-off's workload power at the typical
-corner with the SRAM powers of the requirements (estimates, see below). The limit is 3% per rail for the block and the
-expander together, because the drops add, so the expander's grid and package may drop at most 1.39% (VDD) and 1.42%
-(VSS) where they feed these pads. In a trial analysis on an earlier database, bumps at twice the pitch gave 6.0% on
-VDD (an estimate), so a coarser pattern needs the analysis again.
+With that pattern the drop was 1.63% on VDD and 1.58% on VSS at 136.8 mW, the sign-off's workload power at the
+typical corner with the SRAM powers of the requirements (estimates, see below). The limit is 3% per rail for the block
+and the expander together, because the drops add, so the expander's grid and package may drop at most 1.37% (VDD) and
+1.42% (VSS) where they feed these pads. In a trial analysis on the global-routed database of the first backend trial,
+bumps at twice the pitch gave 6.0% on VDD (an estimate), so a coarser pattern needs the analysis again.
 
 Scan
 ----
 
-On backend-9, the layout of the current RTL, the block has eight chains of 1,451 scan flops each (11,608). Chains
-2 and 3 each pass once from the core's registers to the APB side's and have one lockup latch there, open while the
-launching clock is low. Every chain has an odd number of inverting flops, so each ``scan_out`` gives the inverse of
-the bit shifted in. 46 flops are on no chain: the 22 of the clock switch, which builds the clock that shifts the
-chains, and 24 with an asynchronous clear or set, which no ASAP7 scan flop has (the 16 of the core reset
-synchronizer, the two port reset flops and the six port registers). The chains were stitched by place and then
-ordered again by clock net after the clock tree, each run between lockup latches, with their lengths, lockups and
-ports as stitched. The order of every chain, ``scan_in`` to ``scan_out``, is in the flow folder's
-``reports/scan_chains_reordered.txt``.
+The block has eight chains of 1,451 scan flops each (11,608). Chains 2 and 3 each pass once from the core's registers
+to the APB side's and have one lockup latch there, open while the launching clock is low. Every chain has an odd
+number of inverting flops, so each ``scan_out`` gives the inverse of the bit shifted in. 46 flops are on no chain: the
+22 of the clock switch, which builds the clock that shifts the chains, and 24 with an asynchronous clear or set, which
+no ASAP7 scan flop has (the 16 of the core reset synchronizer, the two port reset flops and the six port registers).
+The chains were stitched by place and then ordered again by clock net after the clock tree, each run between lockup
+latches, with their lengths, lockups and ports as stitched. The order of every chain, ``scan_in`` to ``scan_out``, is
+in the flow folder's ``reports/scan_chains_reordered.txt``.
 
 ``test_mode`` is high for the whole test, which gives ``scan_clk`` to every chain and holds the link clocks out of the
 core. ``scan_en`` high shifts on the rising edge of ``scan_clk``, and low captures. ``scan_in[k]`` enters chain *k*
@@ -236,49 +240,45 @@ edited to be wrong (``make check-views-cases``).
 
 The tolerance is 5 ps, half the hold uncertainty. At an output it is 5 ps plus the delay of the block's own wire
 from the output's driver to the pin. The Liberty arc puts the outside load at the driver and so leaves out that
-wire's delay into the load, which no table of the format can hold. At SS the wire delay is under 1 ps at all but 38
-PHY outputs (at most 9.1 ps), whose buffers sit at the pins, and up to 98 ps at link-layer, trace and APB outputs
-whose buffers sit far inside (114 ps at ``scan_out[2]`` in ``shift``).
+wire's delay into the load, which no table of the format can hold. At SS the wire delay is under 1 ps at all but 39
+PHY outputs (at most 21.7 ps), whose buffers sit at the pins, and up to 98 ps at link-layer, trace and APB outputs
+whose buffers sit far inside (109 ps at ``scan_out[2]`` in ``shift``).
 
 =============================== ==================== ==================== ======================================
 Ports                           Error at SS          Error at FF          The model's clock to output
 =============================== ==================== ==================== ======================================
 inputs, setup and hold time     0.0 ps               0.0 ps               \-
-``phy_tx_*`` clock to output    1.3 ps               1.1 ps               earlier than the flat block's
-``ll_rx_*``, ``ll_tx_ready``    18.7 ps              23.7 ps              earlier
-``evt_*``                       2.3 ps               2.0 ps               earlier
-``apb_*`` outputs               12.6 ps              13.8 ps              earlier
+``phy_tx_*`` clock to output    2.1 ps               2.6 ps               earlier than the flat block's
+``ll_rx_*``, ``ll_tx_ready``    13.9 ps              18.9 ps              earlier
+``evt_*``                       3.7 ps               3.0 ps               earlier
+``apb_*`` outputs               22.1 ps              23.0 ps              earlier
 =============================== ==================== ==================== ======================================
 
-The errors are those of ``rate64``. The ``rate32`` models have the same worst errors, and the ``shift`` models up to
-33.2 ps at SS and 34.2 ps at FF, at ``scan_out[2]``. Every error is within its tolerance. Because the model is early
-at those outputs, the expander should add the error to its setup margin there, or time those paths on the netlist with
-its SPEF.
+The errors are those of ``rate64``. The ``rate32`` and ``shift`` models have the same worst errors at these ports,
+and the ``shift`` models are early by up to 18.5 ps at SS and 21.7 ps at FF at ``scan_out[2]``, which only ``shift``
+times. Every error is within its tolerance. Because the model is early at those outputs, the expander should add the
+error to its setup margin there, or time those paths on the netlist with its SPEF.
 
 A Liberty arc holds one clock to output, and the model writer takes the latest. The earliest, which hold at the
-receiving side needs, is reported by the check and not compared. At SS it is up to 30 ps before the model's at
-the core outputs (``evt_mask[1]``) and 386 ps at the APB outputs (``apb_prdata[9]``); at FF 16 ps and 222 ps. Hold
-into the PHY and the link layer must allow for that, or be timed on the netlist. On backend-4i the output slews of
-the long-wire outputs reached 290 ps at their pins at SS, which the models' transition tables, taken at the driver,
-do not show; they were not measured on backend-8.
+receiving side needs, is reported by the check and not compared. In ``rate64`` at SS it is up to 29.4 ps before
+the model's at the core outputs (``evt_mask[1]``) and 491.7 ps at the APB outputs (``apb_prdata[6]``), and at FF
+16.2 ps (``ll_tx_ready``) and 304.5 ps (``apb_prdata[12]``). Hold into the PHY and the link layer must allow for
+that, or be timed on the netlist. On backend-4i the output slews of the long-wire outputs reached 290 ps at their
+pins at SS, which the models' transition tables, taken at the driver, do not show. They were not measured on
+backend-10s.
 
 What was not checked
 --------------------
 
-The block is not signed off. Backend-8's sign-off run reads SIGNOFF PASS, but the project's own clock tree check
-fails: one clock pin is over the 60 ps limit at SS and at FF, 71.5 ps and 70.6 ps at ``clkbuf_0_apb_clk_split_7/A``, a
-buffer of the APB tree, while sign-off's clock-pin slew at TT passes. It stands in the project's list of pending
-sign-off items. Backend-8 was also built from the RTL of release 1.0, which has six faults at the ports that the
-current RTL mends (listed in "Variolite-CTE release 1.0", What is open), so a new layout and sign-off are needed. The
-resets and the clock switch are described here as the current RTL has them. Backend-8's stages up to the global route
-are those of backend-7, the flow of an earlier commit whose inputs to those stages were the same; from the detailed
-route on it ran with the flow of release 1.0.
+The block is signed off on backend-10s. Its sign-off run reads SIGNOFF PASS with 29 checks, and every own check of
+``make signoff`` passes, the clock tree check among them, with no clock pin over the 60 ps limit (at worst 55.0 ps
+at SS). Sign-off and the own checks leave out, or cover only in part, the points below.
 
 * The SRAMs have typical-only Liberty views, so every timing and power figure through them is an estimate.
 * The SRAMs have no layout in the kit. DRC and LVS take them as their LEF pins.
 * The DRC deck ran on 125 of the die's 621 windows, drawn at random, and found nothing outside the rules that stock
   blocks break too. On backend-5f three more draws of 125 windows each, with other seeds, found no violation but
-  the V1.S.2 one that the detailed route has since removed; no other draw was run on backend-8. The routing
+  the V1.S.2 one that the detailed route has since removed. No other draw was run on backend-10s. The routing
   check ran the router's DRC on the route read back in strips of the die and found no violation.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
 * The kit has no antenna rules, so none were checked.
@@ -286,5 +286,5 @@ route on it ran with the flow of release 1.0.
   flops' D pins on the paths from registers, and the rate modes time those pins on the link clocks.
 * The timing models were checked on the flow's extraction. Sign-off extracts again with resistances on the vias,
   and its timing of the ports was not compared with the models.
-* The models' clock-tree arcs for ``lclk_hi`` and ``lclk_lo`` to the registers' rising edge reach about 390 ps at
-  SS, 66 ps past the latest register arrival that the clock tree check reads (324.0 ps); the cause was not read.
+* Why the models' clock-tree arcs for ``lclk_hi`` and ``lclk_lo`` differ from the register arrivals that the clock
+  tree check reads (see Clocks) was not read.
