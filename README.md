@@ -20,7 +20,8 @@ DR-20 to DR-25). Backend-10s is backend-10's route (the flow of commit 713aef6 a
 `make signoff` at that commit (`runs/backend_sixteenth.rst`). The stage puts a repeater halfway on the 105 um root
 net of the core clock, and routes again the clock nets whose pins read near the 60 ps clock-pin limit, checked
 against every other wire by the detailed router's DRC. Release 1.0's layout (backend-8) failed the clock tree check
-on one pin, so this is the first layout of the block that is signed off.
+on one pin, so this is the first layout of the block that is signed off. It is release 1.1 (`doc/release.rst`),
+whose release run, `signoff run --release` on the same layout, reads SIGNOFF PASS (`runs/signoff_release_1_1.txt`).
 
 The layout figures below are backend-10s's unless another run is named; the bench figures are from the repaired RTL
 and the bench of commit 53d3a2e.
@@ -62,9 +63,9 @@ repair with the test inputs free and a stage check that fails on any miss, keep-
 legalisation, a clock switch beside its pins, sized clock drivers, the layer RC fitted to the extraction and the
 scan chains ordered by clock net after the tree; the hand-off views with their checks; the own checks, all run by
 `make signoff`; the routing check's read-back of the clock gates, the saturation proof's bad case under `make
-signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note; the clock
-reroute stage, with a repeater halfway on a long single-load clock net and a DRC check of its route against every
-other wire. On backend-10s sign-off passes all 29 checks that apply and every own check passes.
+signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note of 1.1;
+the clock reroute stage, with a repeater halfway on a long single-load clock net and a DRC check of its route
+against every other wire. On backend-10s sign-off passes all 29 checks that apply and every own check passes.
 
 Open:
 
@@ -122,13 +123,11 @@ Open:
 - The west edge's pin band holds 536 delay cells on the input ports' nets after the route stages, mostly two per
   `ll_tx_data` bit, which the rule that the inputs may change 20 ps early (for shift mode's D-pin check) needs,
   because the edge registers' clock arrives about 30 ps after the mean arrival that the budgets count from.
-- The timing models' clock-tree arcs give `lclk_hi` up to 390.3 ps at SS to the registers' rising edge, and a
-  falling-edge arc of 451.4 ps, where the clock tree check reads 324.0 ps to the latest register; the difference
+- The timing models' clock-tree arcs give `lclk_hi` up to 321 ps at SS from its rising edge to the registers'
+  rising edge, close to the latest register on a port path in sign-off's clocks check (320.6 ps), where the clock
+  tree check reads 347.5 ps to the latest register of all; whether the models count only the port paths' registers
   was not read. `apb_penable` and `apb_paddr[1:0]` have no timed path in any mode, since the APB logic does not
   read them.
-- The integration notes' figures (clock arrivals, model errors, output slews) are backend-8's, on release 1.0's RTL.
-  Backend-10's views were written and checked by `make signoff` (all six models within tolerance, worst 23.0 ps),
-  but the notes were not rewritten from them.
 - The global route took 2,446 s on backend-6, 5,294 s on backend-7, 3,503 s on backend-9 and 4,600 s on backend-10
   (with the larger slew margin), on machines of the same kind; the cause of the spread was not read.
 - Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,637 cells against about 50,000, the
