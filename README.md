@@ -43,7 +43,7 @@ and the bench of commit 53d3a2e.
 | port buffers | every port | every port | sign-off `electrical` |
 | keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | placement check on the final layout |
 | SLVT share | at most 35% | 25.1% of cells without fill and taps | placement check |
-| switch gating checks, setup / hold | not negative | `lclk_hi` half +357.3 / +73.6 ps at SS, +418.6 / +30.4 at FF; `lclk_lo` half +827.3 / +73.3 at SS, +888.2 / +30.6 at FF | `make check-switch-gating` (`runs/switch_gating_backend_10.txt`; the same figures on backend-10s) |
+| switch gating checks, setup / hold | not negative | `lclk_hi` half +357.3 / +73.6 ps at SS, +418.6 / +30.4 at FF; `lclk_lo` half +827.3 / +73.3 at SS, +888.2 / +30.6 at FF | `make check-switch-gating` (`runs/switch_gating_backend_10s.txt`) |
 | timing models against the flat block | within 5 ps and the pin wire | all six pass, worst error 23.0 ps at FF | `make views` |
 | DRC | none | 0 judged markers in the 125 of 621 windows that the deck ran on; the routing check finds no violation, open or short | sign-off `drc`, `routing` |
 | line / branch coverage | 90% | 100% / 100% (one exclusion) | `make bench` |
@@ -70,14 +70,12 @@ against every other wire. On backend-10s sign-off passes all 29 checks that appl
 Open:
 
 - Insertion delay has little margin: 347.5 ps from `lclk_hi` and 349.2 ps from `lclk_lo` at SS against the 350 ps
-  limit of the clock tree check. The root net's repeater adds about 17.5 ps to every core sink (backend-10r read
-  330.0 and 331.7 ps with one pin over the slew limit).
+  limit of the clock tree check. The root net's repeater adds about 17.5 ps to every core sink.
 - The flow's timer does not apply the SDC's clock-path transition limit (`set_max_transition -clock_path`) at clock
   pins: with the rate64 SDC, one or two corners and the extraction, `sta::max_slew_violation_count` and
   `report_check_types -max_slew` count no miss at a clock gate's pin at 140.7 ps and apply the 320 ps data limit
   there. So no repair after the tree stage reads the clock pins; only the clock reroute stage and the clock tree
-  check read them, by their own walk of the clock network. On backend-10 the global route took a leaf net 30 um
-  out of its box unseen, which the clock reroute stage mended.
+  check read them, by their own walk of the clock network.
 - The clock reroute stage's route holds every other wire, and a net it routes keeps the default rule. Its guides
   are its own boxes, not the global router's, whose guides do not count the held wires and left shorts. It deletes
   the access points of the first route, with which the router crashed at its end. Its check reads only violations
@@ -101,23 +99,10 @@ Open:
   so it does not show the switch's timing; the switch's own test in Icarus does. After a short excursion of
   `phy_rate_sel` the core clock can restart, give a few whole pulses and stop again for up to about 12 ns before it
   runs steadily, which the interface's rate-change rule does not forbid.
-- Clock-pin slew on earlier layouts (the clock tree check; sign-off reads it at TT, where it passes): on backend-8 one
-  pin over 60 ps, 71.5 ps at SS and 70.6 ps at FF at `clkbuf_0_apb_clk_split_7/A` (backend-5f: 20 and 14 pins, worst
-  125.6 ps). Three attempts are recorded: smaller leaves and sizing (backend-5a), sizing on the global route
-  (backend-5b), and nets split by clones and repeaters after sizing (backend-5g, in backend-7's tree stage). The cause
-  is read: that pin is a clone of the APB tree's first buffer, which the tree stage's split hangs on the net of a
-  repeater 91 um away, while it limits the reach from the buffer it clones (45 um). The wire read 57.4 ps on the tree
-  stage's own estimate after its repairs, 64.0 ps on the global route's and 71.5 ps on the extraction. A trial tree
-  stage that counts the reach from the driver of the clone's input net instead (backend-9a, to the global route at 4
-  threads, not committed) took that net off the list (worst APB net 47.1 ps on the tree's estimate), but its global
-  route read the core tree's root net at 106.9 ps and a core branch at 83.5 ps on its estimate (backend-8: 71.2 and
-  60.6 ps), and no route was run to read the extraction. On backend-9 the APB pin was under the limit and one core pin
-  was over it at SS, 60.004 ps at `clkbuf_leaf_76_core_clk/A`, a leaf buffer on a BUFx16f net of five loads in a 65 x
-  31 um box, which the global route's estimate read at 70.2 ps.
 - ECO with insertion: a detailed route of the changed nets needs as much memory as the first route, because the
   router keeps a quarter of the die's windows at once. A trial stage with 28-cell windows stayed under 17.3 GB but
   left 5,773 violations, and its repair rounds passed 28 GB (`runs/eco_memory.rst`). The flow's ECO swaps Vt only;
-  on backend-8 it needed 2 swaps, both for slew, and on backend-10 7, all for setup.
+  on backend-10 it needed 7 swaps, all for setup.
 - Output port buffers are where global placement put them; two far from their pins were upsized at the global
   route. Only the new input buffers are placed at their pins.
 - The west edge's pin band holds 536 delay cells on the input ports' nets after the route stages, mostly two per
@@ -128,9 +113,9 @@ Open:
   tree check reads 347.5 ps to the latest register of all; whether the models count only the port paths' registers
   was not read. `apb_penable` and `apb_paddr[1:0]` have no timed path in any mode, since the APB logic does not
   read them.
-- The global route took 2,446 s on backend-6, 5,294 s on backend-7, 3,503 s on backend-9 and 4,600 s on backend-10
-  (with the larger slew margin), on machines of the same kind; the cause of the spread was not read.
-- Still as before: the bumps at a 64.8 um pitch that the static drop needs, 61,637 cells against about 50,000, the
+- The global route took 4,600 s on backend-10. Earlier runs of it took from 2,446 to 5,294 s on machines of the same
+  kind, and the cause of the spread was not read.
+- Also open: the bumps at a 64.8 um pitch that the static drop needs, 61,637 cells against about 50,000, the
   staging word's wiring into both table channels, the SI hold exception that rests on the equivalence proof, the
   Verilator-only bench, and the saturation-flag mutant that sign-off's mutants check still lists.
 
