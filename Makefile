@@ -53,7 +53,7 @@ early: $(PLACED_ODB)
 SIGNOFF_OWN := check-clock-tree check-final test-scan-flush test-gate-xprop test-reset-sweep test-gate-cases \
 	test-rate-switch test-xprop check-clock-tree-cases test-logger-saturation test-logger-saturation-case \
 	check-switch-gating check-switch-gating-case views check-views-cases test-logger-count check-eco-cases \
-	check-clock-reroute-case check-clock-route-case
+	check-clock-reroute check-clock-reroute-case check-clock-route-case
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff-run
 signoff-run:
@@ -75,4 +75,5 @@ check-final: $(FINAL_ODB)
 		SCAN_ORDER_FILE=$(FLOW_REPORTS)/scan_chains_reordered.txt
 
 ci: bench test-bench-cases test-model test-sram test-crc test-clk-switch test-xprop test-rate-switch \
-	test-logger-saturation test-logger-saturation-case place check-placement check-placement-cases check-flow-cases early
+	test-logger-saturation test-logger-saturation-case check-clock-reroute-results-cases place check-placement \
+	check-placement-cases check-flow-cases early

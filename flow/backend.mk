@@ -235,9 +235,30 @@ check-eco-cases:
 		else echo "FAIL $$name: expected $$expect, see $$dir/eco.log"; status=1; fi; \
 	done; exit $$status
 
+# The clock reroute stage's verdict: fails where the stage kept its input layout because its route did not lower
+# the count of clock pins over the limit, or left setup or hold in rate64 negative.
+CLOCK_REROUTE_RESULTS ?= $(FLOW_DIR)/clock_reroute_results.txt
+.PHONY: check-clock-reroute
+check-clock-reroute:
+	@python3 flow/check/clock_reroute.py $(CLOCK_REROUTE_RESULTS)
+
+# The verdict's own cases, without a layout: it must pass the rerouted case and fail the others.
+CLOCK_REROUTE_RESULT_CASES := $(wildcard tests/cases/clock_reroute_results_*.txt)
+.PHONY: check-clock-reroute-results-cases
+check-clock-reroute-results-cases:
+	@test -n "$(CLOCK_REROUTE_RESULT_CASES)" || { echo "FAIL: no clock reroute results case in tests/cases"; exit 1; }
+	@status=0; for case in $(CLOCK_REROUTE_RESULT_CASES); do name=$$(basename $$case .txt); \
+		if python3 flow/check/clock_reroute.py $$case > $(TMPDIR)/$$name.out 2>&1; then verdict=passed; \
+		else verdict=failed; fi; \
+		case $$name in *_rerouted) want=passed;; *) want=failed;; esac; \
+		if [ $$verdict = $$want ]; then echo "PASS $$name: the check $$verdict: $$(cat $(TMPDIR)/$$name.out)"; \
+		else echo "FAIL $$name: the check $$verdict, expected $$want: $$(cat $(TMPDIR)/$$name.out)"; status=1; fi; \
+	done; exit $$status
+
 # Bad case of the clock reroute stage's closing check, on the flow's database before that stage: the case
-# edits the stage as its file says and must stop it with the message named there. It runs in a folder of its
-# own, so the flow folder's reports and extraction stay as they are.
+# edits the stage as its file says. The stage must warn with the message named there and keep its input layout,
+# and check-clock-reroute must fail on its results. It runs in a folder of its own, so the flow folder's reports
+# and extraction stay as they are.
 CLOCK_REROUTE_CASE := tests/cases/clock_reroute_no_route.sed
 .PHONY: check-clock-reroute-case
 check-clock-reroute-case:
@@ -251,9 +272,12 @@ check-clock-reroute-case:
 	if cmp -s flow/clock_reroute.tcl $$dir/clock_reroute.tcl; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
 	FLOW_DIR=$$dir IN_ODB=$(ECO_SHIFT_ODB) OUT_ODB=$$dir/out.odb REROUTE_SPEF=$$dir/out.spef timeout 3600 \
 		openroad -no_init -no_splash -exit -threads $(THREADS) -log $$dir/stage.log $$dir/clock_reroute.tcl \
-		> $$dir/stage.out 2>&1; \
-	if grep -qF "[ERROR $$expect]" $$dir/stage.log; then echo "PASS $$name: stopped with $$expect"; \
-	else echo "FAIL $$name: expected $$expect, see $$dir/stage.log"; exit 1; fi
+		> $$dir/stage.out 2>&1 || { echo "FAIL $$name: the stage stopped, see $$dir/stage.log"; exit 1; }; \
+	grep -qF "[WARNING $$expect]" $$dir/stage.log || { echo "FAIL $$name: expected $$expect, see $$dir/stage.log"; exit 1; }; \
+	cmp -s $(ECO_SHIFT_ODB) $$dir/out.odb || { echo "FAIL $$name: the stage did not keep its input layout"; exit 1; }; \
+	if python3 flow/check/clock_reroute.py $$dir/clock_reroute_results.txt > $$dir/check.out 2>&1; then \
+		echo "FAIL $$name: check-clock-reroute passed the case"; exit 1; fi; \
+	echo "PASS $$name: warned with $$expect, kept the input layout; $$(cat $$dir/check.out)"
 
 # Bad case of the check of the clock reroute stage's route (flow/clock_route_check.tcl): a wire of a rerouted
 # clock net that breaks the corner spacing against two other nets, on the flow's database before that stage. The

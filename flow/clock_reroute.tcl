@@ -11,10 +11,17 @@
 # lose their wires and are routed again by flow/clock_route.tcl in an openroad of its own, with every other wire
 # held; flow/clock_route_check.tcl checks the new wires among all the others, and the nets are routed again
 # away from what it finds. Their new wires come back into this database. Then the stage extracts the layout again
-# and stops where the count of clock pins over the limit did not fall, or on negative setup or hold in rate64. A
-# layout with no pin over the margin passes through unchanged, with the new extraction.
+# and judges the new route: where the count of clock pins over the limit did not fall, or setup or hold in rate64
+# is negative on it, the stage keeps its input layout and the ECO's extraction instead, and warns with FLW-0117 or
+# FLW-0118. Either way it writes the counts and the layout it kept to clock_reroute_results.txt, which make
+# check-clock-reroute judges among the own checks of make signoff, so that a route that did not help is a listed
+# miss and the flow still goes on to the final layout and its sign-off. A layout with no pin over the margin passes
+# through unchanged, with the new extraction.
 
 source flow/common.tcl
+# the layout and extraction that the stage keeps where its route does not help
+set input_odb $::env(IN_ODB)
+set input_spef $::env(FLOW_DIR)/11_2_eco.spef
 source flow/vt_swap.tcl
 source flow/wire_text.tcl
 source flow/clock_network.tcl
@@ -322,12 +329,29 @@ close $channel
 if {![string is integer -strict $over] || ![string is double -strict $wns] || ![string is double -strict $hold]} {
   utl::error FLW 120 "unreadable results in $results"
 }
-# The stage stops where the route did not lower the count of clock pins over the limit; pins left over the limit
-# are for the clock tree check to judge.
+# The new route is kept only where it lowered the count of clock pins over the limit (or left none over) and kept
+# setup and hold in rate64; otherwise the input layout and its extraction are the stage's output. Pins left over the
+# limit are for the clock tree check to judge.
+set reasons {}
 if {$over > 0 && $over >= $over_before} {
-  utl::error FLW 117 "$over clock pins over the $limit ps limit after the reroute, $over_before before it,\
-    see clock_reroute.txt"
+  utl::warn FLW 117 "$over clock pins over the $limit ps limit after the reroute, $over_before before it,\
+    see clock_reroute.txt; the input layout is kept"
+  lappend reasons "$over clock pins over the limit after the reroute, $over_before before it"
 }
 if {$wns < 0 || $hold < 0} {
-  utl::error FLW 118 [format "rate64 setup %.1f ps or hold %.1f ps negative after the reroute" $wns $hold]
+  utl::warn FLW 118 [format "rate64 setup %.1f ps or hold %.1f ps negative after the reroute; the input layout\
+    is kept" $wns $hold]
+  lappend reasons [format "rate64 setup %.1f ps, hold %.1f ps after the reroute" $wns $hold]
 }
+set kept [expr {[llength $chosen] > 0 ? "rerouted" : "unchanged"}]
+if {$reasons != {}} {
+  set kept input
+  file copy -force $input_odb $::env(OUT_ODB)
+  file copy -force $input_spef $::env(REROUTE_SPEF)
+}
+set report [open $report_dir/clock_reroute.txt a]
+puts $report "layout kept         $kept[expr {$reasons == {} ? "" : ": [join $reasons {; }]"}]"
+close $report
+set channel [open $results w]
+puts $channel [list over_before $over_before over_after $over setup_after $wns hold_after $hold kept $kept]
+close $channel
