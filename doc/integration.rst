@@ -8,7 +8,10 @@ are, what its clocks, resets and supply need from the expander, what timing it w
 can be trusted. What the block does at its ports is given in the interface page ("Variolite-CTE interface").
 
 Every figure here comes from run backend-10s, the signed-off layout of the current RTL, unless another run is named.
-What its sign-off and the project's own checks left open is under What was not checked.
+What its sign-off and the project's own checks left open is under What was not checked. A clean build of the
+repository does not give backend-10s: its stages were kept from earlier runs, and a clean build's layout differs
+(the README, Status). Views that ``make views`` writes from a clean build are of that other layout, which has not
+been signed off.
 
 Views
 -----
@@ -270,9 +273,9 @@ backend-10s.
 What was not checked
 --------------------
 
-The block is signed off on backend-10s. Its sign-off run reads SIGNOFF PASS with 29 checks, and every own check of
-``make signoff`` passes, the clock tree check among them, with no clock pin over the 60 ps limit (at worst 55.0 ps
-at SS). Sign-off and the own checks leave out, or cover only in part, the points below.
+Backend-10s is signed off, and a clean build does not rebuild it. Its sign-off run reads SIGNOFF PASS with 29 checks,
+and every own check of ``make signoff`` passes, the clock tree check among them, with no clock pin over the 60 ps
+limit (at worst 55.0 ps at SS). Sign-off and the own checks leave out, or cover only in part, the points below.
 
 * The SRAMs have typical-only Liberty views, so every timing and power figure through them is an estimate.
 * The SRAMs have no layout in the kit. DRC and LVS take them as their LEF pins.

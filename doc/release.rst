@@ -11,7 +11,7 @@ its inputs was the same as at 713aef6.
 Sign-off
 --------
 
-``cte`` is signed off. ``signoff run signoff/cte.toml`` in backend-10s's ``make signoff`` reads SIGNOFF PASS, with 29
+Backend-10s is signed off. ``signoff run signoff/cte.toml`` in its ``make signoff`` reads SIGNOFF PASS, with 29
 checks passing and frozen, antenna, rebuilt, levels and faults not applicable (``runs/signoff_backend_10s.txt``).
 The release run, ``signoff run signoff/cte.toml --release`` on the same final layout from the repository at commit
 3c11182, reads SIGNOFF PASS with the release bars in 41 minutes, the lock among its 29 checks
@@ -60,10 +60,14 @@ What 1.1 contains
 How to rebuild it
 -----------------
 
-``make signoff`` from a clean checkout builds the flow to GDS at 8 threads and runs the sign-off and every own
-check. On this machine backend-10's global route took 4,600 s and its detailed route 8,144 s at a peak of 40.1 GB,
-and the clock reroute stage 29 minutes. Backend-10s was not built again from an empty ``build/`` at this commit, so
-the claim that a clean build gives the same layout rests on the stages' stamps and a fixed thread count.
+The repository at this release's commit does not rebuild backend-10s. Its stages before the reroute were kept from
+earlier runs (synthesis to scan insertion from backend-9's folder, the rest from backend-10's), and a clean build of
+commit 635d3af at 8 threads, ``make signoff`` from an empty ``build/``, stopped at the clock reroute stage with
+FLW-0117: 6 clock pins over the 60 ps limit after its route and 4 before it, where backend-10's ECO layout had 7.
+That build's layout thus differs from backend-10's, and it reached no final layout and no sign-off. The flow of
+commit 487e376 keeps the stage's input layout in that case and lists the miss as a failing own check
+(``runs/backend_seventeenth.rst``); a clean build of it has not yet reached the detailed route. Release 1.1's
+sign-off therefore stands for backend-10s's database only, and the README gives the state of the repository.
 
 What is open
 ------------
@@ -71,7 +75,9 @@ What is open
 Nothing is on the list of open sign-off items. The README lists the design's known weaknesses, among them:
 
 - The insertion delay is within 0.8 ps of the clock tree check's 350 ps limit from ``lclk_lo``.
-- The clock reroute stage has run on backend-10's route only, not in a flow from global placement.
+- The clock reroute stage has run on backend-10's route only; on a clean build its route raised the count of
+  clock pins over the limit.
+- A clean checkout does not rebuild the release's layout (How to rebuild it).
 - The ECO stage swaps Vt only, since a detailed route of the changed nets does not fit the machine's memory.
 - The integration notes list what was not checked (typical-only SRAM views, the DRC windows that the deck ran on,
   no LVS deck and no antenna rules in the kit, scan capture).

@@ -11,20 +11,32 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-The block is signed off on backend-10s: `signoff run` reads SIGNOFF PASS with 29 checks passed and five not
-applicable (`runs/signoff_backend_10s.txt`), and every own check of `make signoff` passes, the clock tree check
-included. The RTL is release 1.0's with six faults at the ports mended (commit f4285ee, with the switch's comment in
-7006ae6). Each fault has a test that fails on release 1.0's RTL and passes on the repair (`doc/design_review.rst`,
-DR-20 to DR-25). Backend-10s is backend-10's route (the flow of commit 713aef6 at 8 threads,
-`runs/backend_fourteenth.rst`) taken on by the clock reroute stage and final stage of commit e42c8c6, judged by
-`make signoff` at that commit (`runs/backend_sixteenth.rst`). The stage puts a repeater halfway on the 105 um root
-net of the core clock, and routes again the clock nets whose pins read near the 60 ps clock-pin limit, checked
-against every other wire by the detailed router's DRC. Release 1.0's layout (backend-8) failed the clock tree check
-on one pin, so this is the first layout of the block that is signed off. It is release 1.1 (`doc/release.rst`),
-whose release run, `signoff run --release` on the same layout, reads SIGNOFF PASS (`runs/signoff_release_1_1.txt`).
+The repository does not yet rebuild a signed-off layout. Backend-10s, on which `signoff run` read SIGNOFF PASS
+with 29 checks passed and five not applicable (`runs/signoff_backend_10s.txt`) and every own check of `make
+signoff` passed, was not a clean build: it is backend-10's route (the flow of commit 713aef6 at 8 threads, with
+synthesis to scan insertion kept from backend-9's folder, `runs/backend_fourteenth.rst`) taken on by the clock
+reroute stage and final stage of commit e42c8c6 (`runs/backend_sixteenth.rst`). A clean build of commit 635d3af at
+8 threads stopped at the clock reroute stage with FLW-0117, 6 clock pins over the 60 ps limit after its route and
+4 before it, where backend-10's ECO layout had 7. So a clean build's layout differs from backend-10's, and that
+build gave no final layout and no sign-off. Backend-10s is also release 1.1's layout (`doc/release.rst`), and
+`runs/signoff.csv` still holds its figures.
 
-The layout figures below are backend-10s's unless another run is named; the bench figures are from the repaired RTL
-and the bench of commit 53d3a2e.
+The clock reroute stage now keeps its input layout where its route does not lower the count of clock pins over the
+limit or leaves `rate64` setup or hold negative, and `make check-clock-reroute`, one of `make signoff`'s own checks,
+then fails with the counts (commit 487e376). The flow thus goes on to the final layout and the sign-off, and the
+pins over the limit are left to the clock tree check. Backend-11, the flow of that commit from an empty `build/` at
+8 threads, has run through the global route stages (`runs/backend_seventeenth.rst`). It parts from backend-10 in the
+global route stage's repairs, with setup +17.7 ps and hold +5.6 ps there against +23.3 and +12.4 ps; every earlier
+figure is the same. Each of its stages took about twice backend-10's time on this machine, so the flow to GDS takes
+about ten hours here, and its detailed route, ECOs, reroute stage, final layout, sign-off and own checks have not
+run.
+
+The RTL is release 1.0's with six faults at the ports mended (commit f4285ee, with the switch's comment in
+7006ae6). Each fault has a test that fails on release 1.0's RTL and passes on the repair (`doc/design_review.rst`,
+DR-20 to DR-25).
+
+The layout figures below are backend-10s's unless another run is named, and a clean checkout does not rebuild
+them; the bench figures are from the repaired RTL and the bench of commit 53d3a2e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,11 +76,22 @@ legalisation, a clock switch beside its pins, sized clock drivers, the layer RC 
 scan chains ordered by clock net after the tree; the hand-off views with their checks; the own checks, all run by
 `make signoff`; the routing check's read-back of the clock gates, the saturation proof's bad case under `make
 signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note of 1.1;
-the clock reroute stage, with a repeater halfway on a long single-load clock net and a DRC check of its route
-against every other wire. On backend-10s sign-off passes all 29 checks that apply and every own check passes.
+the clock reroute stage, with a repeater halfway on a long single-load clock net, a DRC check of its route
+against every other wire, and its input layout kept, with a failing own check, where its route does not help. On
+backend-10s, which the repository does not rebuild, sign-off passes all 29 checks that apply and every own check
+passes.
 
 Open:
 
+- The block's sign-off from the repository. A clean build of commit 635d3af stopped at the clock reroute stage with
+  4 clock pins over the 60 ps limit before its route and 6 after it; that stage now goes on with its input layout
+  and a failing `make check-clock-reroute`, but neither that path nor its bad case has run on a routed layout.
+  Backend-11, a clean build of the current flow, has not reached the detailed route. It parts from backend-10 in
+  the global route stage's repairs; why is not known (the record says what was tried). While `runs/signoff.csv`
+  holds backend-10s's figures, sign-off's `record` check will fail on any other layout.
+- The flow to GDS takes about ten hours on this machine at 8 threads, each stage about twice backend-10's time.
+  The detailed route's time limit is 18,000 s, and backend-10's route took 8,144 s, so at twice that it would end
+  with about 1,700 s to spare.
 - Insertion delay has little margin: 347.5 ps from `lclk_hi` and 349.2 ps from `lclk_lo` at SS against the 350 ps
   limit of the clock tree check. The root net's repeater adds about 17.5 ps to every core sink.
 - The flow's timer does not apply the SDC's clock-path transition limit (`set_max_transition -clock_path`) at clock
@@ -81,7 +104,7 @@ Open:
   the access points of the first route, with which the router crashed at its end. Its check reads only violations
   that name a routed net; a violation between two held nets is left to sign-off. Both retry paths ran on
   backend-10s (a held net routed again after a short, then obstructions at two corner spacings). The stage has run
-  only on backend-10's route, not in a flow from global placement.
+  only on backend-10's route; on a clean build of 635d3af its route raised the count of pins over the limit.
 - The port registers' asynchronous clear is not timed from `rst_n`: OpenSTA does not follow a clear pin to the
   output, so the time from `link_rst` to the four ports (within three cycles of the slower link clock) rests on the
   switch test and the bench, not on the timing models. The wire from `link_rst` to the port reset flops' set pins is
@@ -123,16 +146,17 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants; the testbench on the edited RTL of each `tests/cases/bench_*.sed`, which must fail as the case says; the reference model's tests; the SRAM model, CRC, clock-switch and reset tests; the saturation proof and its bad case; the flow through detailed placement; the placement check; the placement and flow checks, each on its bad cases in `tests/cases/`; `signoff --early` on the placed database |
+| `make ci` | the landing checks, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants; the testbench on the edited RTL of each `tests/cases/bench_*.sed`, which must fail as the case says; the reference model's tests; the SRAM model, CRC, clock-switch and reset tests; the saturation proof and its bad case; the clock reroute verdict's cases in `tests/cases/`; the flow through detailed placement; the placement check; the placement and flow checks, each on its bad cases in `tests/cases/`; `signoff --early` on the placed database |
 | `make model` | the Murphi models of the replay and window rules (about five minutes, outside CI) |
 | `make test-logger-count` | the logger's counters counted through 2^32 events at its ports, on the RTL and on the saturation-flag bad case (about 31 minutes each, side by side with `-j 2`, outside CI) |
 | `make place` | ORFS synthesis, then the project's Tcl stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
-| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), the clock nets whose pins read within 5 ps of the clock-pin limit routed again with every other wire held (a repeater halfway on a single-load net longer than 80 um, the new wires checked among all the others by the detailed router's check, and routed again with a blockage at each violation that it finds), fill and the GDS |
+| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), the clock nets whose pins read within 5 ps of the clock-pin limit routed again with every other wire held (a repeater halfway on a single-load net longer than 80 um, the new wires checked among all the others by the detailed router's check, and routed again with a blockage at each violation that it finds; the input layout kept where that route does not lower the count of pins over the limit or breaks `rate64` setup or hold), fill and the GDS |
 | `make signoff` | the flow to GDS, then the full `signoff run` and every own check on the final database side by side, the switch's gating report and the hand-off views among them (hours, outside CI) |
 | `make views` | the hand-off views of the final layout in `FLOW_DIR/views`: GDS, LEF, a Liberty model per mode at SS and FF, netlists, SPEF, the signed-off SDC of each mode and the pin table `cte_pins.csv`, with the checks of the LEF and of each model against the flat block |
 | `make check-eco-cases` | the ECO stage on the routed database edited by each `tests/cases/eco_guard_*.sed`, which must stop it with the message that the case names (part of `make signoff`) |
-| `make check-clock-reroute-case` | the clock reroute stage edited by `tests/cases/clock_reroute_no_route.sed` (no net routed), which its closing check must stop (part of `make signoff`) |
+| `make check-clock-reroute` | the clock reroute stage's verdict from `FLOW_DIR/clock_reroute_results.txt`: fails where the stage kept its input layout, or where the file is missing or unparsed (part of `make signoff`) |
+| `make check-clock-reroute-case` | the clock reroute stage edited by `tests/cases/clock_reroute_no_route.sed` (no net routed), which must warn with FLW-0117 and keep its input layout, and whose results `make check-clock-reroute` must fail (part of `make signoff`) |
 | `make check-clock-route-case` | the clock reroute stage's route check on `tests/cases/clock_route_corner_spacing.wires` (backend-10r's leaf net wire with two corner-spacing violations), which it must report (part of `make signoff`) |
 | `make check-switch-gating` | the setup and hold slack of the clock switch's enables, per half at SS and FF, from the sign-off run's timing reports |
 | `make rc-correlation` | the global route's parasitic estimate against the extraction, per net and endpoint, and the layer RC fitted to it (`flow/layer_rc.tcl`) |
