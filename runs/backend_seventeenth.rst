@@ -62,7 +62,11 @@ backend-10 read +23.3 ps, and hold +5.6 ps where backend-10 read +12.4 ps. The s
 its own, and its inputs' content is the same at both commits. So either its repairs do not repeat exactly at 8
 threads, or the tools differ from those of backend-10's run, whose versions were not recorded. To tell the two
 apart, the stage was run a second time on backend-11's own ``9_2_shift_hold.odb`` in a folder of its own, at 8
-threads, beside backend-11's later stages: GRT_REPEAT
+threads, beside backend-11's later stages: its log (``10_grt.out``) matches
+backend-11's line for line but for the run times, and its report gives the same figures (59 clock drivers, setup
++17.7 ps from -66.3, hold +5.6 ps from -15.9). So the stage repeats itself on this machine at 8 threads, and a
+change of the tools since backend-10's run is the cause that remains; it was not shown, since those versions were
+not recorded. Backend-10s's layout cannot be built again here.
 
 Run times on this machine, against backend-10's: synthesis 245 s, global placement 1,083 s (505 s), stitching 237 s,
 detailed placement 1,050 s (525 s), tree 956 s (420 s), scan reorder 195 s, shift hold 532 s (234 s), global route

@@ -87,7 +87,8 @@ Open:
   4 clock pins over the 60 ps limit before its route and 6 after it; that stage now goes on with its input layout
   and a failing `make check-clock-reroute`, but neither that path nor its bad case has run on a routed layout.
   Backend-11, a clean build of the current flow, has not reached the detailed route. It parts from backend-10 in
-  the global route stage's repairs; why is not known (the record says what was tried). While `runs/signoff.csv`
+  the global route stage's repairs, which repeat themselves exactly on this machine; a change of tools since
+  backend-10's run, whose versions were not recorded, is the cause that remains, not shown. While `runs/signoff.csv`
   holds backend-10s's figures, sign-off's `record` check will fail on any other layout.
 - The flow to GDS takes about ten hours on this machine at 8 threads, each stage about twice backend-10's time.
   The detailed route's time limit is 18,000 s, and backend-10's route took 8,144 s, so at twice that it would end
