@@ -65,9 +65,11 @@ earlier runs (synthesis to scan insertion from backend-9's folder, the rest from
 commit 635d3af at 8 threads, ``make signoff`` from an empty ``build/``, stopped at the clock reroute stage with
 FLW-0117: 6 clock pins over the 60 ps limit after its route and 4 before it, where backend-10's ECO layout had 7.
 That build's layout thus differs from backend-10's, and it reached no final layout and no sign-off. The flow of
-commit 487e376 keeps the stage's input layout in that case and lists the miss as a failing own check
-(``runs/backend_seventeenth.rst``); a clean build of it has not yet reached the detailed route. Release 1.1's
-sign-off therefore stands for backend-10s's database only, and the README gives the state of the repository.
+commit 487e376 keeps the stage's input layout in that case and lists the miss as a failing own check. Backend-11, a
+clean build of it (``runs/backend_seventeenth.rst``), ran to the GDS and through ``make signoff``, with the detailed
+route and later stages at 14 threads; its clock tree check fails on insertion delay (355.7 ps from ``lclk_hi`` at
+SS against 350 ps) and on one clock pin at 62.9 ps against 60 ps. Release 1.1's sign-off therefore stands for
+backend-10s's database only, and the README gives the state of the repository.
 
 What is open
 ------------
@@ -75,8 +77,8 @@ What is open
 Nothing is on the list of open sign-off items. The README lists the design's known weaknesses, among them:
 
 - The insertion delay is within 0.8 ps of the clock tree check's 350 ps limit from ``lclk_lo``.
-- The clock reroute stage has run on backend-10's route only; on a clean build its route raised the count of
-  clock pins over the limit.
+- The clock reroute stage's route raised the count of clock pins over the limit on one clean build and lowered
+  it on another (backend-11), whose clock tree check still fails (How to rebuild it).
 - A clean checkout does not rebuild the release's layout (How to rebuild it).
 - The ECO stage swaps Vt only, since a detailed route of the changed nets does not fit the machine's memory.
 - The integration notes list what was not checked (typical-only SRAM views, the DRC windows that the deck ran on,

@@ -38,7 +38,7 @@ backend-9     GDS                +27.6 (ECO)  0.0 (ECO)    +7.2 (ECO)  0        
 backend-10    GDS                +7.7 (ECO)   0.0 (ECO)    +4.5 (ECO)  0          0    225.0 x 270.0 um, 74,596 cells
 backend-10r   GDS                +7.7 (CR)    \-           +4.5 (CR)   0          0    225.0 x 270.0 um, 74,596 cells
 backend-10s   GDS                +7.8 (CR)    \-           +4.5 (CR)   0          0    225.0 x 270.0 um, 74,597 cells
-backend-11    global route       +4.8 (GR)    0.0 (GR)     +11.4 (GR)  0          \-   225.0 x 270.0 um
+backend-11    GDS                +14.5 (CR)   \-           +6.1 (CR)   0          0    225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -65,8 +65,7 @@ build was lost with the machine before its sign-off ended; its DRC column is the
 timing is from its ECO stage's report, on that stage's extraction (``(ECO)``). Backend-10r's is from its clock
 reroute stage's report, on that stage's extraction (``(CR)``), which gives no TNS; its DRC column is the count of
 the stage's own route at its end, and backend-10's route holds the rest. Backend-10s's are read the same way.
-Backend-11's setup and TNS are from its port-hold stage (10_1) on the global route, and its hold, at FF in
-``rate64``, from the same stage; its detailed route was not run.
+Backend-11's are read as backend-10s's; its detailed route and later stages ran at 14 threads.
 The other runs' timing columns are from the tree stage, with placement parasitics.
 
 Records:
@@ -128,4 +127,4 @@ Records:
   passing.
 * Clean build of the flow (backend-11): a clean build of commit 635d3af stopped at the clock reroute stage; the
   stage now keeps its input layout where its route does not help, with a failing own check; the flow from an
-  empty ``build/`` through the global route stages, which parts from backend-10 in the global route's repairs.
+  empty ``build/`` to the GDS, which parts from backend-10 in the global route's repairs, and its sign-off.

@@ -29,7 +29,7 @@ sign-off and the clock tree check, and the miss is listed. Its three cases in ``
 timing script's file before the verdict, a good route) run in ``make ci``; each gave the verdict that its name
 asks for, and a good route filed as a bad case made the case target fail. The stage's bad case
 (``tests/cases/clock_reroute_no_route.sed``) now expects the warning, its input database unchanged and the check's
-failure. Neither the stage's new path nor its bad case has run on a routed layout yet.
+failure.
 
 Backend-11
 ----------
@@ -73,7 +73,68 @@ detailed placement 1,050 s (525 s), tree 956 s (420 s), scan reorder 195 s, shif
 7,680 s (4,600 s), port hold 353 s (165 s), shift hold on the routes 327 s (133 s). Each stage took about twice
 backend-10's time; up to the global route the machine ran nothing else (load average 1.0 as detailed placement
 began), and the two hold stages after it ran beside the repeated global route below.
-At that rate the flow to GDS takes about ten hours here (backend-10's detailed route alone took 8,144 s), longer
-than this run could go on, so the detailed route, the ECOs, the reroute stage, the final layout, the sign-off and
-the own checks of backend-11 have not run. Its detailed route stage started and was stopped within minutes, since
-it could not end in time.
+At that rate the flow to GDS at 8 threads takes about ten hours here (backend-10's detailed route alone took
+8,144 s), longer than that session could go on. Its detailed route stage started and was stopped within minutes.
+
+Detailed route to the final layout
+----------------------------------
+
+A later session ran ``make finish THREADS=14`` on the same folder. The stage stamps kept every stage through
+``10_2_grt_shift``, and the detailed route, the ECOs, the reroute stage and the final stage ran at 14 threads, the
+machine's 15 cores less one, so that the route could end within the session. The route does not repeat exactly
+at another thread count, so a clean build at the Makefile's 8 threads would route differently from here on, and its
+clock pins may read otherwise; that build was not run. From the stage reports:
+
+=============================== ===================================================================
+Stage                           backend-11
+=============================== ===================================================================
+detailed route                  0 violations after 14 rounds (50,768, 15,941, 14,116, 2,382, 1,243,
+                                710, 555, 496, 366, 258, 114, 16, 16, 0); 11,714 s, 42.3 GB peak
+detailed route, extraction      setup +14.3 ps at SS, hold +7.7 ps at FF (``rate64``)
+ECO                             1 Vt swap, 0 for slew; setup +14.3 ps, hold +7.7 ps; 455 s
+shift-mode ECO                  367 chain-only cells, 0 swaps; hold +6.6 ps at FF; 140 s
+clock pins before the reroute   3 over 60 ps: 63.8 ps at ``clkbuf_0_core_clk/A``, 62.2 and 60.0 ps
+                                on ``clknet_4_9__leaf_core_clk``
+clock reroute                   5 nets and the root repeater, route clean at the first try, check 0
+                                violations naming a routed net; 1,725 s, 20.7 GB peak
+clock pins after the reroute    1 over: 62.9 ps at ``u_history/u_read_gate/u_icg_11/CLK``
+                                (56.9 ps before), then 59.9, 59.0 and 56.5 ps
+reroute, setup / hold           +14.5 ps at SS / +6.1 ps at FF; layout kept: the rerouted one
+final stage                     222 s
+=============================== ===================================================================
+
+The reroute stage lowered the count of clock pins over the limit from 3 to 1, so it kept its own route and the
+stage's new path, the input kept, did not occur on this layout. The pin left over the limit is on a net that the
+stage routed again because a pin of it read within 5 ps of the limit (56.9 ps); after its route that pin read
+62.9 ps. The clock tree check on the final extraction judges it (Sign-off below).
+
+Sign-off
+--------
+
+``make signoff THREADS=4`` then ran on the final database, the sign-off run and the own checks six at a time. The
+sign-off run read SIGNOFF PASS, with 29 checks passed and five not applicable (``runs/signoff_backend_11.txt``):
+setup +14.5 ps at SS in ``rate64`` (a log SRAM's address pin), hold +5.4 ps at FF in ``shift`` (a scan flop's
+scan input), 74,639 placed cells, 1,534,628 um of wire, 136.9 mW and 1.62% of static drop at TT, no router or DRC
+violation. Its ``record`` check passed against ``runs/signoff.csv``, which holds backend-10s's figures: backend-11's
+lie within 2% of them, so the file was not recorded again.
+
+Every own check passed but the clock tree check, so ``make signoff`` ended with exit code 2. The clock reroute
+check passed (3 pins over the limit before, 1 after, setup +14.5 ps and hold +6.1 ps), and the stage's bad case,
+run on this layout, warned with FLW-0117, kept its input layout and made that check fail, as it must. The clock
+tree check, on the final extraction, failed on two points:
+
+======================= ============================================== =========================================
+Item                    backend-11                                     limit
+======================= ============================================== =========================================
+insertion, ``lclk_hi``  355.7 ps at SS in ``rate64`` (root 71.8 ps,    350 ps
+                        mean register 332.1 ps)
+insertion, ``lclk_lo``  357.1 ps at SS in ``rate32`` (root 73.2 ps,    350 ps
+                        mean register 333.5 ps)
+clock-pin slew          1 pin over in every mode:                      60 ps
+                        ``u_history/u_read_gate/u_icg_11/CLK`` at
+                        62.9 ps at SS and 60.7 ps at FF
+skew                    59.8 ps from ``lclk_hi`` and from ``lclk_lo``  80 ps (passed)
+======================= ============================================== =========================================
+
+Backend-10s read 347.5 and 349.2 ps of insertion with the same root repeater, and no pin over the limit. Neither
+miss was repaired in this run; each stays open in the README. The layout picture is ``runs/final_backend_11.png``.

@@ -11,25 +11,27 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-The repository does not yet rebuild a signed-off layout. Backend-10s, on which `signoff run` read SIGNOFF PASS
-with 29 checks passed and five not applicable (`runs/signoff_backend_10s.txt`) and every own check of `make
-signoff` passed, was not a clean build: it is backend-10's route (the flow of commit 713aef6 at 8 threads, with
-synthesis to scan insertion kept from backend-9's folder, `runs/backend_fourteenth.rst`) taken on by the clock
-reroute stage and final stage of commit e42c8c6 (`runs/backend_sixteenth.rst`). A clean build of commit 635d3af at
-8 threads stopped at the clock reroute stage with FLW-0117, 6 clock pins over the 60 ps limit after its route and
-4 before it, where backend-10's ECO layout had 7. So a clean build's layout differs from backend-10's, and that
-build gave no final layout and no sign-off. Backend-10s is also release 1.1's layout (`doc/release.rst`), and
-`runs/signoff.csv` still holds its figures.
+A clean build of the repository reaches a layout that `signoff run` passes, but that misses two of the clock tree
+limits that the project's own clock tree check judges, so `make signoff` fails. Backend-11 is that clean build of
+commit 487e376 (flow unchanged since) from an empty `build/`: synthesis to the global route stages at the Makefile's
+8 threads, the detailed route to the GDS at 14 threads, then `make signoff` (`runs/backend_seventeenth.rst`). Every
+stage ran to its end: the detailed route left no violation after 14 rounds, and the clock reroute stage lowered the
+count of clock pins over the 60 ps limit from 3 to 1 and kept its route. `signoff run` read SIGNOFF PASS on it, with
+29 checks passed and five not applicable (`runs/signoff_backend_11.txt`: setup +14.5 ps at SS, hold +5.4 ps at FF),
+and every own check of `make signoff` passed but the clock tree check, so `make signoff` ends with exit code 2. The
+clock tree check's misses, listed under Open:
 
-The clock reroute stage now keeps its input layout where its route does not lower the count of clock pins over the
-limit or leaves `rate64` setup or hold negative, and `make check-clock-reroute`, one of `make signoff`'s own checks,
-then fails with the counts (commit 487e376). The flow thus goes on to the final layout and the sign-off, and the
-pins over the limit are left to the clock tree check. Backend-11, the flow of that commit from an empty `build/` at
-8 threads, has run through the global route stages (`runs/backend_seventeenth.rst`). It parts from backend-10 in the
-global route stage's repairs, with setup +17.7 ps and hold +5.6 ps there against +23.3 and +12.4 ps; every earlier
-figure is the same. Each of its stages took about twice backend-10's time on this machine, so the flow to GDS takes
-about ten hours here, and its detailed route, ECOs, reroute stage, final layout, sign-off and own checks have not
-run.
+- clock tree check: insertion delay 355.7 ps from `lclk_hi` and 357.1 ps from `lclk_lo` at SS, against 350 ps;
+- clock tree check: one clock pin over the 60 ps limit, `u_history/u_read_gate/u_icg_11/CLK` at 62.9 ps at SS
+  and 60.7 ps at FF.
+
+Backend-10s, on which `signoff run` read SIGNOFF PASS with 29 checks passed and five not applicable
+(`runs/signoff_backend_10s.txt`) and every own check of `make signoff` passed, is release 1.1's layout
+(`doc/release.rst`). It was not a clean build: backend-10's route (the flow of commit 713aef6, with synthesis to
+scan insertion kept from backend-9's folder, `runs/backend_fourteenth.rst`) taken on by the clock reroute and
+final stages of commit e42c8c6 (`runs/backend_sixteenth.rst`). A clean build parts from it in the global route
+stage's repairs (setup +17.7 ps and hold +5.6 ps there against +23.3 and +12.4 ps), and the repository does not
+rebuild it.
 
 The RTL is release 1.0's with six faults at the ports mended (commit f4285ee, with the switch's comment in
 7006ae6). Each fault has a test that fails on release 1.0's RTL and passes on the repair (`doc/design_review.rst`,
@@ -49,8 +51,8 @@ them; the bench figures are from the repaired RTL and the bench of commit 53d3a2
 | detailed route violations | none | 0 after 17 rounds; the clock reroute's third route of five nets, clean, and 0 violations naming them in its check | backend-10, backend-10s |
 | setup, sign-off | not negative | +7.8 ps at SS in `rate64` (a log SRAM's address pin); met in every mode and corner | sign-off `slack` |
 | hold, sign-off | not negative | +4.5 ps at FF in every mode (a history SRAM's write data) | sign-off `slack` |
-| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 56.9 ps / 347.5 ps on the final extraction (`lclk_lo` 56.9 / 349.2) | `make check-clock-tree` |
-| clock-pin slew | 60 ps | 0 pins over in every mode, worst 55.0 ps at SS and 51.2 ps at FF at `u_regs/g_stage[4].u_stage_gate/u_icg_3/CLK`; sign-off at TT passes | `make check-clock-tree`, sign-off `clocks` |
+| skew / insertion from `lclk_hi` at SS | 80 ps / 350 ps | 56.9 ps / 347.5 ps on the final extraction (`lclk_lo` 56.9 / 349.2); backend-11: 59.8 / 355.7 ps (`lclk_lo` 59.8 / 357.1), a miss | `make check-clock-tree` |
+| clock-pin slew | 60 ps | 0 pins over in every mode, worst 55.0 ps at SS and 51.2 ps at FF at `u_regs/g_stage[4].u_stage_gate/u_icg_3/CLK`; sign-off at TT passes; backend-11: 1 pin over, 62.9 ps at SS and 60.7 ps at FF at `u_history/u_read_gate/u_icg_11/CLK`, a miss | `make check-clock-tree`, sign-off `clocks` |
 | data slew | 320 ps | 0 pins over, worst 316.3 ps at FF and 303.6 ps at SS | sign-off `electrical` |
 | port buffers | every port | every port | sign-off `electrical` |
 | keep-outs, trace registers at their pins | none in the channels, within 20 um | 0 cells, 27 of 27 | placement check on the final layout |
@@ -83,18 +85,22 @@ passes.
 
 Open:
 
-- The block's sign-off from the repository. A clean build of commit 635d3af stopped at the clock reroute stage with
-  4 clock pins over the 60 ps limit before its route and 6 after it; that stage now goes on with its input layout
-  and a failing `make check-clock-reroute`, but neither that path nor its bad case has run on a routed layout.
-  Backend-11, a clean build of the current flow, has not reached the detailed route. It parts from backend-10 in
-  the global route stage's repairs, which repeat themselves exactly on this machine; a change of tools since
-  backend-10's run, whose versions were not recorded, is the cause that remains, not shown. While `runs/signoff.csv`
-  holds backend-10s's figures, sign-off's `record` check will fail on any other layout.
-- The flow to GDS takes about ten hours on this machine at 8 threads, each stage about twice backend-10's time.
-  The detailed route's time limit is 18,000 s, and backend-10's route took 8,144 s, so at twice that it would end
-  with about 1,700 s to spare.
-- Insertion delay has little margin: 347.5 ps from `lclk_hi` and 349.2 ps from `lclk_lo` at SS against the 350 ps
-  limit of the clock tree check. The root net's repeater adds about 17.5 ps to every core sink.
+- The block's sign-off from the repository. On backend-11, the clean build, the clock tree check fails: insertion
+  delay 355.7 ps from `lclk_hi` and 357.1 ps from `lclk_lo` at SS against its 350 ps limit (backend-10s: 347.5 and
+  349.2 ps), and `u_history/u_read_gate/u_icg_11/CLK` at 62.9 ps at SS and 60.7 ps at FF against the 60 ps
+  clock-pin limit. The root net's repeater that the clock reroute stage adds puts about 17.5 ps on every core sink.
+  The pin over the limit read 56.9 ps before the reroute stage, which routed its net again because it was within
+  5 ps of the limit; the stage judges the count of pins over the limit as a whole, not each net it routes.
+- Backend-11's detailed route and the stages after it ran at 14 threads, not the Makefile's 8, so that the route
+  could end within one working session; a route repeats exactly only at one thread count, so a clean build at 8
+  threads routes otherwise and was not run to the end. Its global route stage gives other figures than backend-10's
+  (setup +17.7 ps and hold +5.6 ps after repair, against +23.3 and +12.4 ps); the stage repeats itself exactly on
+  this machine, and a change of tools since backend-10's run, whose versions were not recorded, is the cause that
+  remains, not shown. Tool versions are not part of any stage's stamp.
+- The flow to GDS takes about nine hours on this machine: each stage to the global route about twice backend-10's
+  time at 8 threads, and the detailed route 11,714 s at 14 threads (backend-10: 8,144 s at 8). The detailed route's
+  time limit is 18,000 s; at 8 threads here it was not measured, and at twice backend-10's time it would end with
+  about 1,700 s to spare.
 - The flow's timer does not apply the SDC's clock-path transition limit (`set_max_transition -clock_path`) at clock
   pins: with the rate64 SDC, one or two corners and the extraction, `sta::max_slew_violation_count` and
   `report_check_types -max_slew` count no miss at a clock gate's pin at 140.7 ps and apply the 320 ps data limit
@@ -105,7 +111,9 @@ Open:
   the access points of the first route, with which the router crashed at its end. Its check reads only violations
   that name a routed net; a violation between two held nets is left to sign-off. Both retry paths ran on
   backend-10s (a held net routed again after a short, then obstructions at two corner spacings). The stage has run
-  only on backend-10's route; on a clean build of 635d3af its route raised the count of pins over the limit.
+  on backend-10's route and on backend-11's; on a clean build of 635d3af its route raised the count of pins over
+  the limit, and on backend-11 it lowered it from 3 to 1. Its bad case (no net routed) ran on backend-11's layout
+  in `make signoff`, warned with FLW-0117, kept the input layout, and `make check-clock-reroute` failed on it.
 - The port registers' asynchronous clear is not timed from `rst_n`: OpenSTA does not follow a clear pin to the
   output, so the time from `link_rst` to the four ports (within three cycles of the slower link clock) rests on the
   switch test and the bench, not on the timing models. The wire from `link_rst` to the port reset flops' set pins is
