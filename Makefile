@@ -55,12 +55,15 @@ SIGNOFF_OWN := check-clock-tree check-final test-scan-flush test-gate-xprop test
 	check-switch-gating check-switch-gating-case views check-views-cases test-logger-count check-eco-cases \
 	check-clock-reroute check-clock-reroute-case check-clock-route-case
 SIGNOFF_JOBS ?= 6
+# threads of each check, so that the checks side by side stay within the machine's cores
+CHECK_THREADS ?= 4
 .PHONY: signoff-run
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full
 signoff: finish
 	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-run $(SIGNOFF_OWN) \
-		CLOCK_CHECK_ODB=$(FINAL_ODB) CLOCK_CHECK_SPEF=$(FINAL_SPEF) GATE_ODB=$(FINAL_ODB) SIGNOFF_ORDERED=1
+		CLOCK_CHECK_ODB=$(FINAL_ODB) CLOCK_CHECK_SPEF=$(FINAL_SPEF) GATE_ODB=$(FINAL_ODB) SIGNOFF_ORDERED=1 \
+		THREADS=$(CHECK_THREADS)
 # Inside make signoff, the checks that read the sign-off run's timing reports or the views wait for them.
 ifeq ($(SIGNOFF_ORDERED),1)
 check-switch-gating check-switch-gating-case: signoff-run
@@ -75,5 +78,5 @@ check-final: $(FINAL_ODB)
 		SCAN_ORDER_FILE=$(FLOW_REPORTS)/scan_chains_reordered.txt
 
 ci: bench test-bench-cases test-model test-sram test-crc test-clk-switch test-xprop test-rate-switch \
-	test-logger-saturation test-logger-saturation-case check-clock-reroute-results-cases place check-placement \
-	check-placement-cases check-flow-cases early
+	test-logger-saturation test-logger-saturation-case check-clock-reroute-results-cases \
+	check-clock-reroute-verdict-cases place check-placement check-placement-cases check-flow-cases early

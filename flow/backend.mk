@@ -28,6 +28,9 @@ export GRT_SETUP_FLOOR := -20
 # Backend-5d's route ran past 3 hours in its 19th round, with 243 violations left after the 18th.
 DRT_TIMEOUT ?= 18000
 export DRT_END_ITERATION ?=
+# The detailed route runs on more threads than the other stages, so that it ends well inside its time limit:
+# backend-11's took 11,714 s at 14 threads (42.3 GB at its peak). The route repeats exactly only at one count.
+DRT_THREADS ?= 14
 
 # The filler placer matches each row segment's implant, so every Vt needs its fillers.
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -98,7 +101,7 @@ $(GRT_SHIFT_ODB): $(STAMPS)/grt_shift.hash | $(GRT_PORT_ODB)
 
 # 11 detailed route
 $(STAMPS)/drt.hash: $(STAMPS)/grt_shift.hash FORCE
-	$(call stage_hash,$< $(COMMON_TCL) flow/drt_route.tcl flow/pin_access.tcl flow/drt.tcl,$(DRT_END_ITERATION))
+	$(call stage_hash,$< $(COMMON_TCL) flow/drt_route.tcl flow/pin_access.tcl flow/drt.tcl,$(DRT_END_ITERATION) $(DRT_THREADS))
 
 # The route (flow/drt_route.tcl, without the timing libraries) and its timing (flow/drt.tcl), each with
 # the time limit; the stage's peak is the larger of the two.
@@ -107,12 +110,12 @@ $(DRT_ODB): $(STAMPS)/drt.hash | $(GRT_SHIFT_ODB)
 	@echo "stage 11_drt"
 	@start=$$(date +%s); \
 	IN_ODB=$(GRT_SHIFT_ODB) OUT_ODB=$@.route $(PEAK_MEMORY) -o $(FLOW_REPORTS)/runtime/11_drt_route.peak \
-		timeout $(DRT_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) \
+		timeout $(DRT_TIMEOUT) openroad -no_init -no_splash -exit -threads $(DRT_THREADS) \
 		-log $(FLOW_LOGS)/11_drt.log flow/drt_route.tcl > $(FLOW_LOGS)/11_drt.out 2>&1 || { \
 		grep -h -E "ERROR|Error" $(FLOW_LOGS)/11_drt.out | tail -5; \
 		echo "stage 11_drt failed or ran past $(DRT_TIMEOUT) s, see $(FLOW_LOGS)/11_drt.log"; exit 1; }; \
 	IN_ODB=$@.route OUT_ODB=$@.tmp $(PEAK_MEMORY) -o $(FLOW_REPORTS)/runtime/11_drt_timing.peak \
-		timeout $(DRT_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) \
+		timeout $(DRT_TIMEOUT) openroad -no_init -no_splash -exit -threads $(DRT_THREADS) \
 		-log $(FLOW_LOGS)/11_drt_timing.log flow/drt.tcl > $(FLOW_LOGS)/11_drt_timing.out 2>&1 || { \
 		grep -h -E "ERROR|Error" $(FLOW_LOGS)/11_drt_timing.out | tail -5; \
 		echo "stage 11_drt's timing failed or ran past $(DRT_TIMEOUT) s, see $(FLOW_LOGS)/11_drt_timing.log"; \
@@ -120,7 +123,7 @@ $(DRT_ODB): $(STAMPS)/drt.hash | $(GRT_SHIFT_ODB)
 	mv -f $@.tmp $@; rm -f $@.route; \
 	peak=$$(cat $(FLOW_REPORTS)/runtime/11_drt_route.peak $(FLOW_REPORTS)/runtime/11_drt_timing.peak | sort -n | tail -1); \
 	echo "11_drt $$(( $$(date +%s) - start )) s, peak $$(( $$peak / 1024 )) MB," \
-		"$(THREADS) threads" > $(FLOW_REPORTS)/runtime/11_drt.txt
+		"$(DRT_THREADS) threads" > $(FLOW_REPORTS)/runtime/11_drt.txt
 
 # 11.2 timing ECO on the routed layout by Vt swaps, with the detailed route's time limit
 $(STAMPS)/eco.hash: $(STAMPS)/drt.hash FORCE
@@ -148,10 +151,34 @@ $(ECO_SHIFT_ODB): $(STAMPS)/eco_shift.hash | $(ECO_ODB)
 $(STAMPS)/clock_reroute.hash: $(STAMPS)/eco_shift.hash FORCE
 	$(call stage_hash,$< $(COMMON_TCL) flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/clock_route.tcl \
 		flow/clock_route_check.tcl flow/wire_text.tcl flow/clock_network.tcl flow/pin_access.tcl flow/vt_swap.tcl \
-		$(FLOW_SDC_FILES),)
+		flow/clock_reroute_verdict.tcl $(FLOW_SDC_FILES),)
+
+# The stage in rounds: a round that rejects a net's route writes the next round's number to
+# clock_reroute_round.txt and ends, and the next round starts from the stage's input in a new openroad, up to the
+# third. $(1) script, $(2) input database, $(3) output database, $(4) flow folder, $(5) log folder.
+define clock_reroute_rounds
+	rm -f $(4)/clock_reroute_round.txt $(4)/clock_reroute_held.txt; round=1; \
+	while :; do \
+		log=$(5)/11_4_clock_reroute$$( [ $$round = 1 ] || echo _round$$round ).log; \
+		FLOW_DIR=$(4) REROUTE_ROUND=$$round IN_ODB=$(2) OUT_ODB=$(3) $(PEAK_MEMORY) -o $${log%.log}.peak \
+			openroad -no_init -no_splash -exit -threads $(THREADS) -log $$log $(1) > $${log%.log}.out 2>&1 || { \
+			grep -h -E "ERROR|Error" $${log%.log}.out | tail -5; echo "clock reroute round $$round failed, see $$log"; \
+			exit 1; }; \
+		test -e $(4)/clock_reroute_round.txt || break; \
+		round=$$(cat $(4)/clock_reroute_round.txt); rm -f $(4)/clock_reroute_round.txt; \
+		case $$round in 2|3) ;; *) echo "clock reroute: unexpected round '$$round'"; exit 1;; esac; \
+	done
+endef
 
 $(CLOCK_REROUTE_ODB): $(STAMPS)/clock_reroute.hash | $(ECO_SHIFT_ODB)
-	$(call run_stage,flow/clock_reroute.tcl,$(ECO_SHIFT_ODB),$@,11_4_clock_reroute)
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)/runtime
+	@echo "stage 11_4_clock_reroute"
+	@start=$$(date +%s); \
+	$(call clock_reroute_rounds,flow/clock_reroute.tcl,$(ECO_SHIFT_ODB),$@.tmp,$(FLOW_DIR),$(FLOW_LOGS)); \
+	mv -f $@.tmp $@; \
+	peak=$$(cat $(FLOW_LOGS)/11_4_clock_reroute*.peak | sort -n | tail -1); \
+	echo "11_4_clock_reroute $$(( $$(date +%s) - start )) s, peak $$(( $$peak / 1024 )) MB, $(THREADS) threads," \
+		"$$round rounds" > $(FLOW_REPORTS)/runtime/11_4_clock_reroute.txt
 
 # 12 fill, final database, DEF, GDS and picture
 $(STAMPS)/finish.hash: $(STAMPS)/clock_reroute.hash FORCE
@@ -236,7 +263,8 @@ check-eco-cases:
 	done; exit $$status
 
 # The clock reroute stage's verdict: fails where the stage kept its input layout because its route did not lower
-# the count of clock pins over the limit, or left setup or hold in rate64 negative.
+# the count of clock pins over the limit, left setup or hold in rate64 negative or still put a pin over the limit in
+# its third round, and where a kept route put a pin over the limit.
 CLOCK_REROUTE_RESULTS ?= $(FLOW_DIR)/clock_reroute_results.txt
 .PHONY: check-clock-reroute
 check-clock-reroute:
@@ -255,6 +283,16 @@ check-clock-reroute-results-cases:
 		else echo "FAIL $$name: the check $$verdict, expected $$want: $$(cat $(TMPDIR)/$$name.out)"; status=1; fi; \
 	done; exit $$status
 
+# The stage's per-net verdict (flow/clock_reroute_verdict.tcl) on its own cases, in tclsh without a layout. Each
+# case names the nets whose route must be rejected.
+CLOCK_REROUTE_VERDICT := flow/clock_reroute_verdict.tcl
+CLOCK_REROUTE_VERDICT_CASES := $(wildcard tests/cases/clock_reroute_verdict_*.txt)
+.PHONY: check-clock-reroute-verdict-cases
+check-clock-reroute-verdict-cases:
+	@test -r $(CLOCK_REROUTE_VERDICT) || { echo "FAIL: no $(CLOCK_REROUTE_VERDICT)"; exit 1; }
+	@test -n "$(CLOCK_REROUTE_VERDICT_CASES)" || { echo "FAIL: no clock reroute verdict case in tests/cases"; exit 1; }
+	@tclsh $(CLOCK_REROUTE_VERDICT) $(CLOCK_REROUTE_VERDICT_CASES)
+
 # Bad case of the clock reroute stage's closing check, on the flow's database before that stage: the case
 # edits the stage as its file says. The stage must warn with the message named there and keep its input layout,
 # and check-clock-reroute must fail on its results. It runs in a folder of its own, so the flow folder's reports
@@ -270,10 +308,11 @@ check-clock-reroute-case:
 	expect=$$(grep -o -m1 'FLW-[0-9]*' $(CLOCK_REROUTE_CASE)); \
 	sed -f $(CLOCK_REROUTE_CASE) flow/clock_reroute.tcl > $$dir/clock_reroute.tcl; \
 	if cmp -s flow/clock_reroute.tcl $$dir/clock_reroute.tcl; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
-	FLOW_DIR=$$dir IN_ODB=$(ECO_SHIFT_ODB) OUT_ODB=$$dir/out.odb REROUTE_SPEF=$$dir/out.spef timeout 3600 \
-		openroad -no_init -no_splash -exit -threads $(THREADS) -log $$dir/stage.log $$dir/clock_reroute.tcl \
-		> $$dir/stage.out 2>&1 || { echo "FAIL $$name: the stage stopped, see $$dir/stage.log"; exit 1; }; \
-	grep -qF "[WARNING $$expect]" $$dir/stage.log || { echo "FAIL $$name: expected $$expect, see $$dir/stage.log"; exit 1; }; \
+	( export REROUTE_SPEF=$$dir/out.spef; \
+	$(call clock_reroute_rounds,$$dir/clock_reroute.tcl,$(ECO_SHIFT_ODB),$$dir/out.odb,$$dir,$$dir/logs) ) \
+		|| { echo "FAIL $$name: the stage stopped, see $$dir/logs"; exit 1; }; \
+	grep -qF "[WARNING $$expect]" $$dir/logs/11_4_clock_reroute*.log || { \
+		echo "FAIL $$name: expected $$expect, see $$dir/logs"; exit 1; }; \
 	cmp -s $(ECO_SHIFT_ODB) $$dir/out.odb || { echo "FAIL $$name: the stage did not keep its input layout"; exit 1; }; \
 	if python3 flow/check/clock_reroute.py $$dir/clock_reroute_results.txt > $$dir/check.out 2>&1; then \
 		echo "FAIL $$name: check-clock-reroute passed the case"; exit 1; fi; \

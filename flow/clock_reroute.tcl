@@ -11,12 +11,16 @@
 # lose their wires and are routed again by flow/clock_route.tcl in an openroad of its own, with every other wire
 # held; flow/clock_route_check.tcl checks the new wires among all the others, and the nets are routed again
 # away from what it finds. Their new wires come back into this database. Then the stage extracts the layout again
-# and judges the new route: where the count of clock pins over the limit did not fall, or setup or hold in rate64
-# is negative on it, the stage keeps its input layout and the ECO's extraction instead, and warns with FLW-0117 or
-# FLW-0118. Either way it writes the counts and the layout it kept to clock_reroute_results.txt, which make
-# check-clock-reroute judges among the own checks of make signoff, so that a route that did not help is a listed
-# miss and the flow still goes on to the final layout and its sign-off. A layout with no pin over the margin passes
-# through unchanged, with the new extraction.
+# and judges the new route, first net by net and then as a whole. A net whose route put one of its own pins over
+# the limit is rejected (flow/clock_reroute_verdict.tcl), even where the count of pins over the limit fell. Where a
+# net is rejected, the stage's make rule runs it again from its input layout, with the rejected nets held as they
+# are, for up to three rounds. Where the third round still rejects a net, it keeps its input layout and warns with
+# FLW-0127. Where the count of clock pins over the limit did not fall, or setup or hold
+# in rate64 is negative, it keeps its input layout and the ECO's extraction too, and warns with FLW-0117 or
+# FLW-0118. Either way it writes the counts, each routed net's worst pin and the layout it kept to
+# clock_reroute_results.txt, which make check-clock-reroute judges among the own checks of make signoff, so that a
+# route that did not help is a listed miss and the flow still goes on to the final layout and its sign-off. A
+# layout with no pin over the margin passes through unchanged, with the new extraction.
 
 source flow/common.tcl
 # the layout and extraction that the stage keeps where its route does not help
@@ -25,6 +29,7 @@ set input_spef $::env(FLOW_DIR)/11_2_eco.spef
 source flow/vt_swap.tcl
 source flow/wire_text.tcl
 source flow/clock_network.tcl
+source flow/clock_reroute_verdict.tcl
 foreach variable {FLOW_SDC REROUTE_SPEF} {
   if {![info exists ::env($variable)]} {
     utl::error FLW 110 "$variable is not set"
@@ -103,10 +108,30 @@ if {![info exists ::clock_slew_limit]} {
 }
 set limit $::clock_slew_limit
 
-set report [open $report_dir/clock_reroute.txt w]
+# this round, and the nets that earlier rounds rejected, {net pin before after} each, which it leaves as they are
+set round [expr {[info exists ::env(REROUTE_ROUND)] ? $::env(REROUTE_ROUND) : 1}]
+set held_file $::env(FLOW_DIR)/clock_reroute_held.txt
+set held {}
+if {$round > 1} {
+  if {![file readable $held_file]} {
+    utl::error FLW 128 "round $round of the clock reroute has no $held_file"
+  }
+  set channel [open $held_file]
+  set held [read $channel]
+  close $channel
+}
+set held_names [lmap record $held {lindex $record 0}]
+
+set report [open $report_dir/clock_reroute.txt [expr {$round == 1 ? "w" : "a"}]]
 set before [clock_pin_slews]
+puts $report "round               $round, nets held [llength $held_names]: $held_names"
 puts $report [format "clock pins          %8d, limit %.1f ps, nets routed again above %.1f ps" [llength $before] \
   $limit [expr {$limit - $margin}]]
+set slew_before [dict create]
+foreach entry $before {
+  lassign $entry slew iterm
+  dict set slew_before [iterm_name $iterm] $slew
+}
 set chosen {}
 set over_before 0
 foreach entry $before {
@@ -120,7 +145,12 @@ foreach entry $before {
     break
   }
   set net [$iterm getNet]
-  puts $report [format "before %8.1f ps at %s on %s" $slew [iterm_name $iterm] [$net getName]]
+  set is_held [expr {[lsearch -exact $held_names [$net getName]] >= 0}]
+  puts $report [format "before %8.1f ps at %s on %s%s" $slew [iterm_name $iterm] [$net getName] \
+    [expr {$is_held ? ", held" : ""}]]
+  if {$is_held} {
+    continue
+  }
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] == "NULL"} {
     utl::error FLW 113 "[$net getName] is not a routed signal net"
   }
@@ -130,6 +160,8 @@ foreach entry $before {
 }
 puts $report "nets routed again   [llength $chosen]: $chosen"
 
+set routed_nets {}
+set halves [dict create]
 if {[llength $chosen] > 0} {
   # The root net core_clk runs 105 um from the clock switch's BUFx24 to the tree's first buffer. Routed again on
   # its M4 track, its load read 64.6 ps (backend-10r); held to M6 and M7 by blockages below, the wire ran among
@@ -188,8 +220,8 @@ if {[llength $chosen] > 0} {
     puts $report [format "repeater %s (%s) at %.3f %.3f um, %s, on %s; its load on %s" [$repeater getName] \
       [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient $name [$half getName]]
     lappend repeated [$half getName]
+    dict set halves $name [$half getName]
   }
-  lappend chosen {*}$repeated
   if {$repeated != {}} {
     set ::env(IN_ODB) $::env(FLOW_DIR)/11_4_repeated.odb
     write_db $::env(IN_ODB)
@@ -211,7 +243,7 @@ if {[llength $chosen] > 0} {
   set ::env(REROUTE_WIRES) $wires_file
   set ::env(REROUTE_BLOCKAGES) $blockages_file
   set ::env(ROUTE_CHECK_REPORT) $check_file
-  set routed_nets $chosen
+  set routed_nets [concat $chosen $repeated]
   set blockages {}
   set bloat 0.03
   for {set attempt 1} {1} {incr attempt} {
@@ -224,7 +256,7 @@ if {[llength $chosen] > 0} {
     }
     close $channel
     file delete -force $wires_file $drc_file $check_file
-    set log $::env(FLOW_DIR)/logs/11_4_clock_route_$attempt.log
+    set log $::env(FLOW_DIR)/logs/11_4_round${round}_clock_route_$attempt.log
     set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $log \
       flow/clock_route.tcl > [file rootname $log].out 2>@1} message]
     puts $report "route $attempt: [llength $routed_nets] nets, [llength $blockages] blockages,\
@@ -239,7 +271,7 @@ if {[llength $chosen] > 0} {
         foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
           set net [$block findNet $name]
           if {$net != "NULL" && ![$net isSpecial] && [lsearch -exact $routed_nets $name] < 0 \
-              && [lsearch -exact $added $name] < 0} {
+              && [lsearch -exact $added $name] < 0 && [lsearch -exact $held_names $name] < 0} {
             lappend added $name
           }
         }
@@ -251,7 +283,7 @@ if {[llength $chosen] > 0} {
       lappend routed_nets {*}$added
       continue
     }
-    set check_log $::env(FLOW_DIR)/logs/11_4_clock_route_check_$attempt.log
+    set check_log $::env(FLOW_DIR)/logs/11_4_round${round}_clock_route_check_$attempt.log
     if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $check_log \
         flow/clock_route_check.tcl > [file rootname $check_log].out 2>@1} message] \
         || ![file readable $check_file]} {
@@ -315,13 +347,16 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(REROUTE_SPEF)
 close $report
 set results $::env(FLOW_DIR)/clock_reroute_results.txt
-file delete -force $results
+set slews_file $::env(FLOW_DIR)/clock_reroute_slews.txt
+file delete -force $results $slews_file
 set ::env(CHECK_IN_ODB) $::env(OUT_ODB)
 set ::env(REROUTE_MARGIN) $margin
-if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    -log $::env(FLOW_DIR)/logs/11_4_clock_reroute_check.log flow/clock_reroute_check.tcl \
-    > $::env(FLOW_DIR)/logs/11_4_clock_reroute_check.out 2>@1} message] || ![file readable $results]} {
-  utl::error FLW 119 "the timing of the rerouted layout failed, see logs/11_4_clock_reroute_check.log: $message"
+set ::env(REROUTE_SLEWS) $slews_file
+set check_log $::env(FLOW_DIR)/logs/11_4_round${round}_clock_reroute_check.log
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $check_log \
+    flow/clock_reroute_check.tcl > [file rootname $check_log].out 2>@1} message] || ![file readable $results] \
+    || ![file readable $slews_file]} {
+  utl::error FLW 119 "the timing of the rerouted layout failed, see $check_log: $message"
 }
 set channel [open $results]
 lassign [read $channel] over wns hold
@@ -329,19 +364,107 @@ close $channel
 if {![string is integer -strict $over] || ![string is double -strict $wns] || ![string is double -strict $hold]} {
   utl::error FLW 120 "unreadable results in $results"
 }
-# The new route is kept only where it lowered the count of clock pins over the limit (or left none over) and kept
-# setup and hold in rate64; otherwise the input layout and its extraction are the stage's output. Pins left over the
-# limit are for the clock tree check to judge.
-set reasons {}
-if {$over > 0 && $over >= $over_before} {
-  utl::warn FLW 117 "$over clock pins over the $limit ps limit after the reroute, $over_before before it,\
-    see clock_reroute.txt; the input layout is kept"
-  lappend reasons "$over clock pins over the limit after the reroute, $over_before before it"
+
+# slews after the route
+set channel [open $slews_file]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+set slew_after [dict create]
+foreach line $lines {
+  # split on blanks, not as a Tcl list, so that the backslashes of escaped names stay
+  if {![regexp {^(\S+) (\S+) (\S+)$} $line - pin slew net] || ![string is double -strict $slew]} {
+    utl::error FLW 129 "unreadable line in $slews_file: $line"
+  }
+  dict set slew_after $pin [list $slew $net]
 }
-if {$wns < 0 || $hold < 0} {
-  utl::warn FLW 118 [format "rate64 setup %.1f ps or hold %.1f ps negative after the reroute; the input layout\
-    is kept" $wns $hold]
-  lappend reasons [format "rate64 setup %.1f ps, hold %.1f ps after the reroute" $wns $hold]
+
+# load pins of each routed net
+# A repeated net is judged by its name before the route, with the loads of its second half and the repeater's
+# input, which is a new pin. A net routed only for a violation of the route has no clock pin and no verdict.
+set routes [dict create]
+foreach name $routed_nets {
+  if {$name in [dict values $halves]} {
+    continue
+  }
+  set nets [list $name]
+  if {[dict exists $halves $name]} {
+    lappend nets [dict get $halves $name]
+  }
+  set pins {}
+  foreach net_name $nets {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [iterm_name $iterm]
+      set was [expr {[dict exists $slew_before $pin] ? [dict get $slew_before $pin] : {}}]
+      if {![dict exists $slew_after $pin]} {
+        if {$was ne {}} {
+          utl::error FLW 129 "$pin of $name read $was ps before the route and has no slew after it"
+        }
+        continue
+      }
+      lassign [dict get $slew_after $pin] slew on
+      if {$on ne $net_name} {
+        utl::error FLW 129 "$slews_file puts $pin on $on, this layout on $net_name"
+      }
+      lappend pins [list $pin $was $slew]
+    }
+  }
+  if {[llength $pins] > 0} {
+    dict set routes $name $pins
+  } elseif {$name in $chosen} {
+    utl::error FLW 129 "no load of the chosen net $name has a slew after the route"
+  }
+}
+
+# verdict on each net
+if {[catch {clock_reroute_verdict $limit $routes} rejected]} {
+  utl::error FLW 129 "no verdict on the routed nets: $rejected"
+}
+set report [open $report_dir/clock_reroute.txt a]
+dict for {name pins} $routes {
+  lassign [clock_reroute_worst_pin $limit $pins] pin was slew
+  puts $report [format "net %s, worst pin %s: %s before, %.2f ps after, route %s" $name $pin \
+    [expr {$was eq {} ? "new" : [format "%.2f ps" $was]}] $slew \
+    [expr {[dict exists $rejected $name] ? "rejected" : "passed"}]]
+}
+
+# next round, from the input layout
+# The stage's make rule starts it in a new openroad once this one has ended, so that two rounds never hold the
+# layout in memory at once (a round peaked at 20.7 GB on backend-11). This round's output is written again there.
+if {[dict size $rejected] > 0 && $round < 3} {
+  dict for {name record} $rejected {
+    lappend held [list $name {*}$record]
+  }
+  close $report
+  set channel [open $held_file w]
+  puts $channel $held
+  close $channel
+  set channel [open $::env(FLOW_DIR)/clock_reroute_round.txt w]
+  puts $channel [expr {$round + 1}]
+  close $channel
+  exit
+}
+
+# last round's verdict, then the whole layout
+# Pins left over the limit on a kept route are for the clock tree check to judge.
+set reasons {}
+if {[dict size $rejected] > 0} {
+  utl::warn FLW 127 "the route of [dict keys $rejected] put a pin over the $limit ps limit in round $round, the\
+    last, see clock_reroute.txt; the input layout is kept"
+  lappend reasons "the route of [dict keys $rejected] put a pin over the limit in round $round"
+} else {
+  if {$over > 0 && $over >= $over_before} {
+    utl::warn FLW 117 "$over clock pins over the $limit ps limit after the reroute, $over_before before it,\
+      see clock_reroute.txt; the input layout is kept"
+    lappend reasons "$over clock pins over the limit after the reroute, $over_before before it"
+  }
+  if {$wns < 0 || $hold < 0} {
+    utl::warn FLW 118 [format "rate64 setup %.1f ps or hold %.1f ps negative after the reroute; the input layout\
+      is kept" $wns $hold]
+    lappend reasons [format "rate64 setup %.1f ps, hold %.1f ps after the reroute" $wns $hold]
+  }
 }
 set kept [expr {[llength $chosen] > 0 ? "rerouted" : "unchanged"}]
 if {$reasons != {}} {
@@ -349,9 +472,27 @@ if {$reasons != {}} {
   file copy -force $input_odb $::env(OUT_ODB)
   file copy -force $input_spef $::env(REROUTE_SPEF)
 }
-set report [open $report_dir/clock_reroute.txt a]
 puts $report "layout kept         $kept[expr {$reasons == {} ? "" : ": [join $reasons {; }]"}]"
 close $report
+
+# results
+# Written as plain words, not as Tcl lists, so that a pin name keeps its backslashes for the check.
 set channel [open $results w]
-puts $channel [list over_before $over_before over_after $over setup_after $wns hold_after $hold kept $kept]
+puts $channel "rounds $round limit $limit over_before $over_before over_after $over setup_after $wns\
+  hold_after $hold kept $kept"
+foreach record $held {
+  lassign $record name pin was slew
+  puts $channel "net $name pin $pin before [expr {$was eq {} ? "-" : $was}] after $slew route rejected"
+}
+dict for {name pins} $routes {
+  lassign [clock_reroute_worst_pin $limit $pins] pin was slew
+  if {[dict exists $rejected $name]} {
+    set route rejected
+  } elseif {$kept eq "rerouted"} {
+    set route kept
+  } else {
+    set route dropped
+  }
+  puts $channel "net $name pin $pin before [expr {$was eq {} ? "-" : $was}] after $slew route $route"
+}
 close $channel

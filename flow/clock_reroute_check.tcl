@@ -1,5 +1,6 @@
-# Timing of the layout that flow/clock_reroute.tcl wrote, on its new extraction: the clock pins near the limit,
-# appended to its report, and the count over the limit with setup and hold in rate64 for that stage to judge.
+# Timing of the layout that flow/clock_reroute.tcl wrote, on its new extraction. The clock pins near the limit go
+# to its report. Every clock pin's slew with its net, and the count over the limit with setup and hold in rate64,
+# go to files for that stage to judge.
 
 set ::env(IN_ODB) $::env(CHECK_IN_ODB)
 source flow/common.tcl
@@ -30,6 +31,14 @@ puts $report [format "hold WNS at fast    %8.1f ps" $hold]
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/clock_reroute_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/clock_reroute_hold_paths.txt
+
+# every clock pin's slew, then the counts, which the stage reads as the sign that this run ended
+set channel [open $::env(REROUTE_SLEWS) w]
+foreach entry $after {
+  lassign $entry slew iterm
+  puts $channel "[iterm_name $iterm] $slew [[$iterm getNet] getName]"
+}
+close $channel
 set channel [open $::env(FLOW_DIR)/clock_reroute_results.txt w]
 puts $channel [list $over $wns $hold]
 close $channel
