@@ -163,9 +163,10 @@ puts $report "nets routed again   [llength $chosen]: $chosen"
 set routed_nets {}
 set halves [dict create]
 if {[llength $chosen] > 0} {
-  # The root net core_clk runs 105 um from the clock switch's BUFx24 to the tree's first buffer. Routed again on
-  # its M4 track, its load read 64.6 ps (backend-10r); held to M6 and M7 by blockages below, the wire ran among
-  # held wires with 20.6 fF of coupling for 3.4 and the load read 104.2 ps (trial on backend-10). So a chosen net
+  # A long net with one load is not mended by its route alone. The core tree's root net, 105 um from the clock
+  # switch's buffer to the tree's first buffer before the tree stage took a repeater, read 64.6 ps at its load when
+  # routed again on its M4 track (backend-10r); held to M6 and M7 by blockages below, the wire ran among held
+  # wires with 20.6 fF of coupling for 3.4 and the load read 104.2 ps (trial on backend-10). So a chosen net
   # with one load more than 80 um from its driver gets a repeater, a copy of the load's cell, at the free place
   # in the rows nearest the midpoint, and both halves are routed. The route below reads the database with them.
   set dbu [$block getDbUnitsPerMicron]

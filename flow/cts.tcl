@@ -420,6 +420,26 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[$root getNet] getName] -lo
   -buffer_name core_clock_root
 set core_net [$root getNet]
 
+# The builder puts the tree's top at the sinks' centre, 105 um from the root buffer, and that wire read 68.9 ps
+# at the top's input on this estimate. The top moves 40% of the way toward the root buffer instead of taking a
+# repeater. On the tree of backend-11's placement this took the latest register from 335.6 ps, with a repeater
+# halfway, to 307.9 ps on the clock tree check's estimate, and moves of 30% and 50% read within 1.1 ps of it.
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+set top_pins [lmap iterm [[[$root_buffer findITerm Y] getNet] getITerms] {
+  expr {[$iterm isOutputSignal] ? [continue] : $iterm}
+}]
+if {[llength $top_pins] != 1} {
+  utl::error FLW 146 "the root buffer drives [llength $top_pins] pins, not the tree's top alone"
+}
+set top [[lindex $top_pins 0] getInst]
+lassign [$top getLocation] top_x top_y
+lassign [$root_buffer getLocation] root_x root_y
+place_at $top [expr {$top_x + int(0.4 * ($root_x - $top_x))}] [expr {$top_y + int(0.4 * ($root_y - $top_y))}]
+
 # The APB clock mux, an AO22x2 at the north edge beside the pclk and scan_clk pins, drove the 85 um to the
 # APB tree's first buffer on backend-5g's second tree, and that buffer's input read 151 ps at SS
 # (clock-pin limit 60). A strong buffer beside the mux drives the wire, as at the core tree's root.
@@ -624,11 +644,7 @@ set_propagated_clock [all_clocks]
 # The step runs against the mode's own constraints, so that its slews are the ones that the clock tree
 # check reads: with the builder's clocks from the tree's root, backend-5g's first tree read 50 ps or less
 # where the check read 64.
-# The core tree's root net, from the buffer beside the root OR at the east edge to the tree's top mid-die
-# (one load, 110 um), is left as it is. On backend-5f's final layout it read 68.0 ps on this estimate and
-# 58.4 ps on the extraction. A repeater halfway, tried on backend-5g's third tree, took the insertion delay at
-# SS from 317.9 to 336.1 ps on the estimate (limit 350), where backend-5f's extraction read 7.1 ps above
-# its estimate.
+# The core tree's root net, from the buffer beside the root OR to the tree's top, takes a step like any other.
 proc load_pins {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
 }
@@ -662,89 +678,90 @@ set split_reach [dbu 60.0]
 set split_rounds 6
 set clones_made 0
 set repeaters_made 0
-set root_loads [load_pins $core_net]
-if {[llength $root_loads] != 1 || [[[lindex $root_loads 0] getInst] findITerm Y] == "NULL"} {
-  utl::error FLW 58 "the root OR drives [llength $root_loads] pins, not the root buffer alone"
+# One step on a clock net whose driver is a buffer: the next size, else a split as above. Returns 1 where it took
+# a step.
+proc split_step {net} {
+  set driver [driver_of $net]
+  if {$driver == {} || ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> size vt]} {
+    return 0
+  }
+  set next [lsearch -exact $::clock_sizes $size]
+  if {$next >= 0 && $next < [llength $::clock_sizes] - 1} {
+    $driver swapMaster [$::db findMaster [lindex $::clock_sizes [expr {$next + 1}]]_ASAP7_75t_$vt]
+    return 1
+  }
+  if {$size != "BUFx24"} {
+    return 0
+  }
+  lassign [inst_centre $driver] dx dy
+  set sinks [sink_list $net]
+  if {[llength $sinks] == 1} {
+    lassign [lindex $sinks 0] iterm sx sy
+    set repeater [odb::dbInst_create $::block [$driver getMaster] clock_repeater_$::repeaters_made]
+    set repeated [odb::dbNet_create $::block clock_repeater_net_$::repeaters_made]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    move_to $iterm $repeated
+    place_at $repeater [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}]
+    incr ::repeaters_made
+    return 1
+  }
+
+  # the widest gap along the longer side of the loads' box
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 1
+  set gap -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  set halves [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+  set distances [lmap half $halves {
+    lassign [group_centre $half] cx cy
+    expr {abs($cx - $dx) + abs($cy - $dy)}
+  }]
+  set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+  set far [expr {1 - $near}]
+  set upper [driver_of [[$driver findITerm A] getNet]]
+  set from_buffer [expr {$upper != {} && [regexp {^BUFx} [[$upper getMaster] getName]]}]
+  set clone [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_split_$::clones_made]
+  set cloned [odb::dbNet_create $::block [$net getName]_split_$::clones_made]
+  $cloned setSigType CLOCK
+  if {$from_buffer} {
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  } else {
+    [$clone findITerm A] connect $net
+  }
+  [$clone findITerm Y] connect $cloned
+  foreach sink [lindex $halves $far] {
+    move_to [lindex $sink 0] $cloned
+  }
+  lassign [group_centre [lindex $halves $far]] cx cy
+  if {[lindex $distances $far] > $::split_reach} {
+    set cx [expr {($dx + $cx) / 2}]
+    set cy [expr {($dy + $cy) / 2}]
+  }
+  place_at $clone $cx $cy
+  incr ::clones_made
+  return 1
 }
-set root_net [[[[lindex $root_loads 0] getInst] findITerm Y] getNet]
+
 for {set round 0} {$round < $split_rounds} {incr round} {
   estimate_parasitics -placement
   set steps 0
   foreach net [concat [lindex [tree_below $core_net] 1] [lindex [tree_below $apb_net] 1] \
       [lindex [tree_below [$scan_driver getNet]] 1]] {
-    set driver [driver_of $net]
-    if {$net == $root_net || $driver == {} || [worst_load_slew $net] <= $split_limit
-        || ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> size vt]} {
-      continue
+    if {[worst_load_slew $net] > $split_limit} {
+      incr steps [split_step $net]
     }
-    set next [lsearch -exact $clock_sizes $size]
-    if {$next >= 0 && $next < [llength $clock_sizes] - 1} {
-      $driver swapMaster [$db findMaster [lindex $clock_sizes [expr {$next + 1}]]_ASAP7_75t_$vt]
-      incr steps
-      continue
-    }
-    if {$size != "BUFx24"} {
-      continue
-    }
-    lassign [inst_centre $driver] dx dy
-    set sinks [sink_list $net]
-    if {[llength $sinks] == 1} {
-      lassign [lindex $sinks 0] iterm sx sy
-      set repeater [odb::dbInst_create $block [$driver getMaster] clock_repeater_$repeaters_made]
-      set repeated [odb::dbNet_create $block clock_repeater_net_$repeaters_made]
-      $repeated setSigType CLOCK
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm Y] connect $repeated
-      move_to $iterm $repeated
-      place_at $repeater [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}]
-      incr repeaters_made
-      incr steps
-      continue
-    }
-    # the widest gap along the longer side of the loads' box
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set cut 1
-    set gap -1
-    for {set i 1} {$i < [llength $sorted]} {incr i} {
-      set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-      if {$step > $gap} {
-        set gap $step
-        set cut $i
-      }
-    }
-    set halves [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
-    set distances [lmap half $halves {
-      lassign [group_centre $half] cx cy
-      expr {abs($cx - $dx) + abs($cy - $dy)}
-    }]
-    set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
-    set far [expr {1 - $near}]
-    set upper [driver_of [[$driver findITerm A] getNet]]
-    set from_buffer [expr {$upper != {} && [regexp {^BUFx} [[$upper getMaster] getName]]}]
-    set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$clones_made]
-    set cloned [odb::dbNet_create $block [$net getName]_split_$clones_made]
-    $cloned setSigType CLOCK
-    if {$from_buffer} {
-      [$clone findITerm A] connect [[$driver findITerm A] getNet]
-    } else {
-      [$clone findITerm A] connect $net
-    }
-    [$clone findITerm Y] connect $cloned
-    foreach sink [lindex $halves $far] {
-      move_to [lindex $sink 0] $cloned
-    }
-    lassign [group_centre [lindex $halves $far]] cx cy
-    if {[lindex $distances $far] > $split_reach} {
-      set cx [expr {($dx + $cx) / 2}]
-      set cy [expr {($dy + $cy) / 2}]
-    }
-    place_at $clone $cx $cy
-    incr clones_made
-    incr steps
   }
   puts "clock nets split for slew, round $round: $steps steps"
   if {$steps == 0} {
@@ -759,6 +776,33 @@ set left [lmap net [concat [lindex [tree_below $core_net] 1] [lindex [tree_below
 }]
 puts "clock nets split for slew: $clones_made clones or repeaters of a half, $repeaters_made repeaters;\
   [llength $left] nets still over $split_limit ps on the estimate: [lrange $left 0 9]"
+
+# clock drivers sized down for delay
+# At the tree's loads of 15 to 50 fF the kit's BUFx24 is slower than BUFx16f (24.0 against 21.8 ps at 23 fF
+# and SS in its tables), and its input loads the level above twice as much. On the tree of backend-11's
+# placement, every BUFx24 of the block swapped to BUFx16f took the latest register from 345.4 to 331.6 ps on
+# the clock tree check's estimate. So each BUFx24 of the trees takes BUFx16f, and goes back where its loads
+# then read more than 54 ps, the sizing limit above. The SRAM buffers keep the sizes that set their arrivals.
+set smaller {}
+foreach net [concat [lindex [tree_below $core_net] 1] [lindex [tree_below $apb_net] 1] \
+    [lindex [tree_below [$scan_driver getNet]] 1]] {
+  set driver [driver_of $net]
+  if {$driver != {} && ![string match *_clock_buffer [$driver getName]]
+      && [regexp {^BUFx24_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> vt]} {
+    $driver swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
+    lappend smaller $net $driver $vt
+  }
+}
+estimate_parasitics -placement
+set restored 0
+foreach {net driver vt} $smaller {
+  if {[worst_load_slew $net] > 54.0} {
+    $driver swapMaster [$db findMaster BUFx24_ASAP7_75t_$vt]
+    incr restored
+  }
+}
+estimate_parasitics -placement
+puts "clock drivers sized down to BUFx16f: [expr {[llength $smaller] / 3 - $restored}] of [expr {[llength $smaller] / 3}]"
 
 set pre_setup [sta::worst_slack -corner slow -max]
 set pre_hold [sta::worst_slack -corner fast -min]
@@ -800,6 +844,20 @@ lassign [tree_below $core_net] core_cells core_nets core_sinks
 lassign [tree_below $apb_net] apb_cells apb_nets apb_sinks
 lassign [tree_below [$scan_driver getNet]] scan_cells scan_nets scan_sinks
 
+# insertion budget
+# The clock tree check allows 350 ps from either link-clock pin to the latest core sink at SS, and the tree must
+# leave room for the routes. This estimate, with the fitted layer RC, read a tree 7.1 ps later than the clock
+# tree check's estimate, and backend-11's final extraction read 10.3 ps above the check's estimate of the same
+# tree with its root repeater. lclk_lo runs 1.4 ps behind lclk_hi through the switch. The stage fails where the
+# latest register reads over 340 ps here, which leaves about 5 ps.
+set insertion_budget 340.0
+set insertion 0.0
+foreach iterm $core_sinks {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    set insertion [expr {max($insertion, [arrival $iterm lclk_hi])}]
+  }
+}
+
 set report [open $report_dir/cts.txt w]
 puts $report [format "setup WNS at slow   %8.1f ps (before repair %.1f)" $wns $pre_setup]
 puts $report [format "setup TNS at slow   %8.1f ps" $tns]
@@ -811,9 +869,17 @@ puts $report [format "APB tree cells      %8d for %d sinks" [llength $apb_cells]
 puts $report [format "scan branch cells   %8d" [llength $scan_cells]]
 puts $report [format "cells               %8d (taps included)" $cells]
 puts $report [format "SLVT cells          %8d (%.1f %%)" $slvt [expr {100.0 * $slvt / $cells}]]
+puts $report [format "insertion at slow  %8.1f ps from lclk_hi to the latest register (budget %.0f)" $insertion \
+  $insertion_budget]
 check_electrical cts 0 $report
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/cts_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/cts_hold_paths.txt
+
+if {$insertion > $insertion_budget} {
+  write_db $::env(FLOW_DIR)/9_cts_failed.odb
+  utl::error FLW 145 [format "the tree's latest register reads %.1f ps from lclk_hi at slow, over its budget of\
+    %.0f ps" $insertion $insertion_budget]
+}
 
 write_stage
