@@ -11,7 +11,8 @@ Every figure here comes from run backend-10s, the signed-off layout of the curre
 What its sign-off and the project's own checks left open is under What was not checked. A clean build of the
 repository does not give backend-10s: its stages were kept from earlier runs, and a clean build's layout differs
 (the README, Status). Views that ``make views`` writes from a clean build are of that other layout, which has not
-been signed off: on backend-11, such a build, the clock tree check fails on insertion delay and on one clock pin.
+been signed off: backend-11, a clean build of an earlier flow, failed the clock tree check on insertion delay and on
+one clock pin, and the current flow's layout, backend-12, has not yet been routed.
 
 Views
 -----

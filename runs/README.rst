@@ -39,6 +39,7 @@ backend-10    GDS                +7.7 (ECO)   0.0 (ECO)    +4.5 (ECO)  0        
 backend-10r   GDS                +7.7 (CR)    \-           +4.5 (CR)   0          0    225.0 x 270.0 um, 74,596 cells
 backend-10s   GDS                +7.8 (CR)    \-           +4.5 (CR)   0          0    225.0 x 270.0 um, 74,597 cells
 backend-11    GDS                +14.5 (CR)   \-           +6.1 (CR)   0          0    225.0 x 270.0 um
+backend-12    global route       +18.8 (GR)   0.0 (GR)     +6.6 (GR)   0          \-   225.0 x 270.0 um
 ============= ================== ============ ============ =========== ========== ==== ======================
 
 ``trial-place`` gives +377.0 ps of setup slack in ``rate32``, ``ci-place`` +377.4 ps, ``place-fix`` +377.9 ps and
@@ -66,6 +67,7 @@ timing is from its ECO stage's report, on that stage's extraction (``(ECO)``). B
 reroute stage's report, on that stage's extraction (``(CR)``), which gives no TNS; its DRC column is the count of
 the stage's own route at its end, and backend-10's route holds the rest. Backend-10s's are read the same way.
 Backend-11's are read as backend-10s's; its detailed route and later stages ran at 14 threads.
+Backend-12's are from its global route stage, after its repairs (``(GR)``); it has not been routed further.
 The other runs' timing columns are from the tree stage, with placement parasitics.
 
 Records:
@@ -128,3 +130,6 @@ Records:
 * Clean build of the flow (backend-11): a clean build of commit 635d3af stopped at the clock reroute stage; the
   stage now keeps its input layout where its route does not help, with a failing own check; the flow from an
   empty ``build/`` to the GDS, which parts from backend-10 in the global route's repairs, and its sign-off.
+* Clock tree and reroute mended (backend-12): the reroute stage's verdict on each net and its rounds, the tree
+  stage's trials (the root net's repeater, BUFx24 sized down, the tree's top moved toward its root), the
+  insertion budget at the tree stage, and backend-12 from an empty ``build/`` with the Makefile's settings.

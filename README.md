@@ -11,27 +11,25 @@ about 73,000 cells and 18 SRAM macros, at 1.0 GHz (64 GT/s) and 500 MHz (32 GT/s
 
 ## Status
 
-A clean build of the repository reaches a layout that `signoff run` passes, but that misses two of the clock tree
-limits that the project's own clock tree check judges, so `make signoff` fails. Backend-11 is that clean build of
-commit 487e376 (flow unchanged since) from an empty `build/`: synthesis to the global route stages at the Makefile's
-8 threads, the detailed route to the GDS at 14 threads, then `make signoff` (`runs/backend_seventeenth.rst`). Every
-stage ran to its end: the detailed route left no violation after 14 rounds, and the clock reroute stage lowered the
-count of clock pins over the 60 ps limit from 3 to 1 and kept its route. `signoff run` read SIGNOFF PASS on it, with
-29 checks passed and five not applicable (`runs/signoff_backend_11.txt`: setup +14.5 ps at SS, hold +5.4 ps at FF),
-and every own check of `make signoff` passed but the clock tree check, so `make signoff` ends with exit code 2. The
-clock tree check's misses, listed under Open:
+The block is not signed off from the repository yet. The flow now mends the two clock tree misses of its last
+finished layout (commits 47fbd7f and 3dd0e62, `runs/backend_eighteenth.rst`), and backend-12, the clean build of
+commit 3dd0e62 from an empty `build/` with the Makefile's settings, has been run through the global route stages;
+its detailed route, the stages after it and `make signoff` have not run. Its tree stage reads 314.8 ps from
+`lclk_hi` to the latest register against the stage's 340 ps budget, and the clock tree check on that database
+(placement estimate) reads 309.6 ps from `lclk_hi` and 310.9 ps from `lclk_lo`, a skew of 55.6 ps and no clock pin
+over 60 ps (worst 54.5 ps at SS) in every mode.
 
-- clock tree check: insertion delay 355.7 ps from `lclk_hi` and 357.1 ps from `lclk_lo` at SS, against 350 ps;
-- clock tree check: one clock pin over the 60 ps limit, `u_history/u_read_gate/u_icg_11/CLK` at 62.9 ps at SS
-  and 60.7 ps at FF.
+The last finished layout is backend-11, the clean build of commit 487e376 (`runs/backend_seventeenth.rst`).
+`signoff run` read SIGNOFF PASS on it (`runs/signoff_backend_11.txt`: 29 checks passed and five not applicable,
+setup +14.5 ps at SS, hold +5.4 ps at FF), and every own check of `make signoff` passed but the clock tree check,
+so `make signoff` ended with exit code 2. The clock tree check's misses:
+
+- insertion delay 355.7 ps from `lclk_hi` and 357.1 ps from `lclk_lo` at SS, against 350 ps;
+- one clock pin over the 60 ps limit, `u_history/u_read_gate/u_icg_11/CLK` at 62.9 ps at SS and 60.7 ps at FF.
 
 Backend-10s, on which `signoff run` read SIGNOFF PASS with 29 checks passed and five not applicable
 (`runs/signoff_backend_10s.txt`) and every own check of `make signoff` passed, is release 1.1's layout
-(`doc/release.rst`). It was not a clean build: backend-10's route (the flow of commit 713aef6, with synthesis to
-scan insertion kept from backend-9's folder, `runs/backend_fourteenth.rst`) taken on by the clock reroute and
-final stages of commit e42c8c6 (`runs/backend_sixteenth.rst`). A clean build parts from it in the global route
-stage's repairs (setup +17.7 ps and hold +5.6 ps there against +23.3 and +12.4 ps), and the repository does not
-rebuild it.
+(`doc/release.rst`). It was not a clean build, and the repository does not rebuild it.
 
 The RTL is release 1.0's with six faults at the ports mended (commit f4285ee, with the switch's comment in
 7006ae6). Each fault has a test that fails on release 1.0's RTL and passes on the repair (`doc/design_review.rst`,
@@ -79,28 +77,32 @@ scan chains ordered by clock net after the tree; the hand-off views with their c
 `make signoff`; the routing check's read-back of the clock gates, the saturation proof's bad case under `make
 signoff` (SymbiYosys now keeps off make's job server), the switch's gating report and the release note of 1.1;
 the clock reroute stage, with a repeater halfway on a long single-load clock net, a DRC check of its route
-against every other wire, and its input layout kept, with a failing own check, where its route does not help. On
+against every other wire, each net's route judged on its own pins and routed again without the nets it pushed over
+the limit, and its input layout kept, with a failing own check, where its route does not help; the tree's top
+moved toward its root and an insertion budget at the tree stage. On
 backend-10s, which the repository does not rebuild, sign-off passes all 29 checks that apply and every own check
 passes.
 
 Open:
 
-- The block's sign-off from the repository. On backend-11, the clean build, the clock tree check fails: insertion
-  delay 355.7 ps from `lclk_hi` and 357.1 ps from `lclk_lo` at SS against its 350 ps limit (backend-10s: 347.5 and
-  349.2 ps), and `u_history/u_read_gate/u_icg_11/CLK` at 62.9 ps at SS and 60.7 ps at FF against the 60 ps
-  clock-pin limit. The root net's repeater that the clock reroute stage adds puts about 17.5 ps on every core sink.
-  The pin over the limit read 56.9 ps before the reroute stage, which routed its net again because it was within
-  5 ps of the limit; the stage judges the count of pins over the limit as a whole, not each net it routes.
-- Backend-11's detailed route and the stages after it ran at 14 threads, not the Makefile's 8, so that the route
-  could end within one working session; a route repeats exactly only at one thread count, so a clean build at 8
-  threads routes otherwise and was not run to the end. Its global route stage gives other figures than backend-10's
-  (setup +17.7 ps and hold +5.6 ps after repair, against +23.3 and +12.4 ps); the stage repeats itself exactly on
-  this machine, and a change of tools since backend-10's run, whose versions were not recorded, is the cause that
-  remains, not shown. Tool versions are not part of any stage's stamp.
-- The flow to GDS takes about nine hours on this machine: each stage to the global route about twice backend-10's
-  time at 8 threads, and the detailed route 11,714 s at 14 threads (backend-10: 8,144 s at 8). The detailed route's
-  time limit is 18,000 s; at 8 threads here it was not measured, and at twice backend-10's time it would end with
-  about 1,700 s to spare.
+- The block's sign-off from the repository. Backend-12 (commit 3dd0e62) has not been routed or signed off. Its
+  tree meets both clock tree limits with room on the placement estimate. On the global route's estimate its latest
+  register reads 359.4 ps from `lclk_hi` and 14 clock pins read over 60 ps (worst 80.0 ps at the top's west
+  branch), where the same estimate of backend-11's root read about 45 ps of insertion and 1.7 times the slew above
+  that layout's extraction (`runs/backend_eighteenth.rst`). Whether backend-12's final extraction stays within
+  350 ps and 60 ps is not known until it is routed.
+- The clock reroute stage's per-net verdict and its rounds have run only with OpenROAD replaced by a mock, not on a
+  routed layout. A repeater that the stage adds to another long single-load clock net would add to the insertion
+  delay, and the stage does not judge insertion delay; the clock tree check does, at the end.
+- Backend-12's global route stage and every stage before it ran at the Makefile's 8 threads. Backend-11's global
+  route stage gave other figures than backend-10's (setup +17.7 ps and hold +5.6 ps after repair, against +23.3
+  and +12.4 ps); the stage repeats itself exactly on this machine, and a change of tools since backend-10's run,
+  whose versions were not recorded, is the cause that remains, not shown. Tool versions are not part of any
+  stage's stamp.
+- The flow to GDS takes about nine hours on this machine, longer than one working session: each stage to the global
+  route about twice backend-10's time at 8 threads, and the detailed route 11,714 s at 14 threads on backend-11
+  (backend-10: 8,144 s at 8). The detailed route runs at `DRT_THREADS` (14) within its 18,000 s limit, at about
+  42 GB of the machine's 47 GB.
 - The flow's timer does not apply the SDC's clock-path transition limit (`set_max_transition -clock_path`) at clock
   pins: with the rate64 SDC, one or two corners and the extraction, `sta::max_slew_violation_count` and
   `report_check_types -max_slew` count no miss at a clock gate's pin at 140.7 ps and apply the 320 ps data limit
@@ -155,25 +157,26 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants; the testbench on the edited RTL of each `tests/cases/bench_*.sed`, which must fail as the case says; the reference model's tests; the SRAM model, CRC, clock-switch and reset tests; the saturation proof and its bad case; the clock reroute verdict's cases in `tests/cases/`; the flow through detailed placement; the placement check; the placement and flow checks, each on its bad cases in `tests/cases/`; `signoff --early` on the placed database |
+| `make ci` | the landing checks, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants; the testbench on the edited RTL of each `tests/cases/bench_*.sed`, which must fail as the case says; the reference model's tests; the SRAM model, CRC, clock-switch and reset tests; the saturation proof and its bad case; the clock reroute stage's per-net verdict and its results check, each on its cases in `tests/cases/`; the flow through detailed placement; the placement check; the placement and flow checks, each on its bad cases in `tests/cases/`; `signoff --early` on the placed database |
 | `make model` | the Murphi models of the replay and window rules (about five minutes, outside CI) |
 | `make test-logger-count` | the logger's counters counted through 2^32 events at its ports, on the RTL and on the saturation-flag bad case (about 31 minutes each, side by side with `-j 2`, outside CI) |
 | `make place` | ORFS synthesis, then the project's Tcl stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run signoff/cte.toml --early` on the placed database |
-| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), the clock nets whose pins read within 5 ps of the clock-pin limit routed again with every other wire held (a repeater halfway on a single-load net longer than 80 um, the new wires checked among all the others by the detailed router's check, and routed again with a blockage at each violation that it finds; the input layout kept where that route does not lower the count of pins over the limit or breaks `rate64` setup or hold), fill and the GDS |
+| `make finish` | the flow on through the clock tree, the scan chains ordered again by clock net, shift-mode hold repair, the global route with its repairs and a shift-mode hold repair on it, detailed routing, the timing ECOs by Vt swaps (setup and hold in the rate modes, then hold in shift mode on the cells that only the chains use), the clock nets whose pins read within 5 ps of the clock-pin limit routed again with every other wire held (a repeater halfway on a single-load net longer than 80 um, the new wires checked among all the others by the detailed router's check, and routed again with a blockage at each violation that it finds; a net's route rejected where it puts a pin of that net over the limit, and the stage run again from its input with that net held, up to three rounds; the input layout kept where a net is still rejected in the third round, or where the route does not lower the count of pins over the limit or breaks `rate64` setup or hold), fill and the GDS |
 | `make signoff` | the flow to GDS, then the full `signoff run` and every own check on the final database side by side, the switch's gating report and the hand-off views among them (hours, outside CI) |
 | `make views` | the hand-off views of the final layout in `FLOW_DIR/views`: GDS, LEF, a Liberty model per mode at SS and FF, netlists, SPEF, the signed-off SDC of each mode and the pin table `cte_pins.csv`, with the checks of the LEF and of each model against the flat block |
 | `make check-eco-cases` | the ECO stage on the routed database edited by each `tests/cases/eco_guard_*.sed`, which must stop it with the message that the case names (part of `make signoff`) |
-| `make check-clock-reroute` | the clock reroute stage's verdict from `FLOW_DIR/clock_reroute_results.txt`: fails where the stage kept its input layout, or where the file is missing or unparsed (part of `make signoff`) |
+| `make check-clock-reroute` | the clock reroute stage's verdict from `FLOW_DIR/clock_reroute_results.txt`: fails where the stage kept its input layout, where a kept route put a pin over the limit, or where the file is missing or unparsed (part of `make signoff`) |
 | `make check-clock-reroute-case` | the clock reroute stage edited by `tests/cases/clock_reroute_no_route.sed` (no net routed), which must warn with FLW-0117 and keep its input layout, and whose results `make check-clock-reroute` must fail (part of `make signoff`) |
 | `make check-clock-route-case` | the clock reroute stage's route check on `tests/cases/clock_route_corner_spacing.wires` (backend-10r's leaf net wire with two corner-spacing violations), which it must report (part of `make signoff`) |
 | `make check-switch-gating` | the setup and hold slack of the clock switch's enables, per half at SS and FF, from the sign-off run's timing reports |
 | `make rc-correlation` | the global route's parasitic estimate against the extraction, per net and endpoint, and the layer RC fitted to it (`flow/layer_rc.tcl`) |
 
-Every flow target takes `FLOW_DIR=build/NAME` to build in another folder, and `make signoff` then judges that
-folder (`signoff run signoff/cte.toml -D flow=build/NAME`). `THREADS` (default 8) sets the thread count, which a
-run must keep to repeat exactly. Every stage records its time, peak memory and thread count in
-`FLOW_DIR/reports/runtime`.
+Every flow target takes `FLOW_DIR=build/NAME` to build in another folder, and `make signoff` then judges that folder
+(`signoff run signoff/cte.toml -D flow=build/NAME`). `THREADS` (default 8) sets the thread count of the stages,
+`DRT_THREADS` (default 14) that of the detailed route, and `CHECK_THREADS` (default 4) that of each own check that
+`make signoff` runs side by side. A run must keep them to repeat exactly. Every stage records its time, peak memory
+and thread count in `FLOW_DIR/reports/runtime`.
 
 The tools it needs are those of this machine: `signoff` (the sign-off command, whose verdict alone signs the block
 off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3, SymbiYosys with z3 and
